@@ -1,0 +1,410 @@
+===============================================================================
+gusty-tof specification
+===============================================================================
+
+gusty-tof is a chirp spread-spectrum ranging baseband for asset-tracking
+anchors and tags. It takes 12-bit I/Q samples from a 2.4 GHz radio, dechirps
+them, transforms each 1,024-sample symbol with an FFT, corrects the drift of
+each spectrum and adds it coherently into an up-chirp or a down-chirp
+accumulator. A peak unit turns the two spectra into timing and frequency
+offset estimates and a round-trip delay, which leave the chip as result
+packets on an 8-bit host link. The chip is one sign-off level, `gusty_tof`,
+in IHP SG13G2, with a 72-pad ring, 11 SRAMs and about 32,000 standard cells,
+at a core clock of 115 MHz. What is seen at the pins is specified in
+doc/interface.rst.
+
+1 Function
+===============================================================================
+
+1.1 Exchange
+-------------------------------------------------------------------------------
+
+An exchange is P up/down pairs of 1,024-sample symbols (P from 1 to 15),
+captured back to back from a sample fixed by a trigger and a capture delay.
+Symbol m of an exchange (m from 0 to 2P - 1) is an up-chirp symbol for even m
+and a down-chirp symbol for odd m. Each symbol is dechirped, transformed,
+rotated and added into its accumulator, and after every pair the peak unit
+measures both accumulators and updates the estimates. The last pair's peak
+run gives the exchange's result packet.
+
+1.2 Reference model
+-------------------------------------------------------------------------------
+
+The Python model in model/ computes every value below bit for bit, and writes
+the stimulus and expected results that the testbench reads from tests/cases/.
+It flags any value that would wrap at any stage. In the formulas, rnd(v, s)
+is floor((v + 2^(s-1)) / 2^s), `>>` is an arithmetic shift, and values wrap
+only where a modulus is written. DW is the parameter DATA_WIDTH (14 to 16).
+
+1.3 Sine and cosine
+-------------------------------------------------------------------------------
+
+The mixer and the rotator each hold a quarter-wave table of 129 entries,
+Q[j] = round(32767 sin(2 pi j / 512)) for j from 0 to 128. For a 16-bit phase
+theta, with k = theta >> 7, q = k >> 7 and j = k mod 128, and with
+sa = Q[j] and ca = Q[128 - j], the table gives (cos, sin) as follows.
+
+====  ============
+q     (cos, sin)
+====  ============
+0     (ca, sa)
+1     (-sa, ca)
+2     (-ca, -sa)
+3     (sa, -ca)
+====  ============
+
+1.4 Dechirp mixer
+-------------------------------------------------------------------------------
+
+Sample n of a symbol (n from 0 to 1,023), x = I + jQ, is multiplied by a
+phase term. The up-chirp phase is phi[n] = (32 n^2 + 32768 n) mod 65536, which
+the mixer forms with two accumulators (phi[0] = 0, d[0] = 32800,
+phi[n+1] = phi[n] + d[n], d[n+1] = d[n] + 64, all mod 65536). The mixer phase
+is theta = (-phi[n]) mod 65536 for an up symbol and theta = phi[n] for a down
+symbol. With (c, s) from section 1.3 for theta:
+
+    yr = rnd(I c - Q s, 28 - DW)
+    yi = rnd(I s + Q c, 28 - DW)
+
+This scales the sample by 2^(DW-13), so the complex magnitude stays below
+0.71 of full scale even for a clipped sample (I = Q = -2048). The result is
+written to address bitrev10(n) of the capture buffer, as a 32-bit word with yr
+in bits 15:0 and yi in bits 31:16, each sign-extended from DW to 16 bits.
+
+1.5 FFT
+-------------------------------------------------------------------------------
+
+The FFT is a radix-2 decimation-in-time transform with bit-reversed input and
+natural-order output, in 10 stages s = 0 to 9. Stage s has 512 butterflies,
+b = 0 to 511. With h = 2^s, the butterfly takes the words at addresses
+a = ((b >> s) << (s+1)) | (b mod h) and a + h, and uses the twiddle exponent
+k = (b mod h) << (9 - s). The twiddle table entry T[m] = (Tc, Ts) holds
+round(32767 cos(2 pi m/1024)) and round(32767 sin(2 pi m/1024)). The twiddle
+W = (Wr, Wi) is (Tc[k], -Ts[k]) for k < 256 and (-Ts[k-256], -Tc[k-256])
+for k >= 256. With A = (Ar, Ai) at a and B = (Br, Bi) at a + h:
+
+    Pr = Br Wr - Bi Wi
+    Pi = Br Wi + Bi Wr
+    Xr = rnd(Ar 2^15 + Pr, 16)      Yr = rnd(Ar 2^15 - Pr, 16)
+    Xi = rnd(Ai 2^15 + Pi, 16)      Yi = rnd(Ai 2^15 - Pi, 16)
+
+X goes to address a and Y to address a + h. Each stage halves the values, so
+no stage can wrap. Stages 0 to 8 read one buffer and write another. Stage 9
+sends X as bin a and Y as bin a + 512 to the rotator, in the order a, a + 512,
+a + 1, a + 513 and so on, one bin a cycle.
+
+1.6 Drift rotator
+-------------------------------------------------------------------------------
+
+Bin k = 0 to 1,023 of symbol m, Z = (Zr, Zi), is rotated by the phase
+psi = (m F + k T) mod 65536, where F and T are the frequency and timing terms
+of the current estimates (section 1.8). With (c, s) from section 1.3 for psi:
+
+    Zr' = rnd(Zr c + Zi s, 15)
+    Zi' = rnd(Zi c - Zr s, 15)
+
+The m F term turns each symbol back by the carrier phase that the frequency
+offset has added since the exchange began, so that symbols add coherently at
+any offset. The k T term is the per-bin ramp of the timing estimate.
+
+1.7 Accumulators
+-------------------------------------------------------------------------------
+
+Up symbols go to the up accumulator and down symbols to the down accumulator,
+each 1,024 bins of 32-bit real and imaginary parts. Bin k is held in bank
+b0 at row k for k < 512 and in bank b1 at row k - 512, as a 64-bit word with
+the real part in bits 31:0 and the imaginary part in bits 63:32. The first
+pair of an exchange (m = 0 and 1) writes the rotated bin, sign-extended to 32
+bits, and every later symbol adds it. No sum can wrap with 15 pairs.
+
+1.8 Peak unit and estimates
+-------------------------------------------------------------------------------
+
+For each accumulator the magnitude of bin k is M[k] = |re| + |im|, 33 bits.
+The peak bin k* is the lowest k with the largest M. With Ml = M[(k*-1) mod
+1024], Mc = M[k*] and Mr = M[(k*+1) mod 1024], num = Mr - Ml and
+den = 2 (2 Mc - Ml - Mr). The fraction is d = 0 when den = 0, otherwise
+d = sign(num) min(32, floor(64 |num| / den)). The peak position is
+p = (64 k* + d) mod 65536, read as a signed 16-bit value, in bins with 6
+fraction bits. The magnitude reported is min(Mc, 2^32 - 1).
+
+From the up peak pu and the down peak pd (17-bit signed sums):
+
+    FREQ = (pu + pd) >> 1
+    TAU  = (pd - pu) >> 1
+    F    = (FREQ mod 64) x 1024
+    T    = TAU mod 65536
+
+Each peak run loads FREQ, TAU, F and T, and the rotator uses the new F and T
+from the next symbol on. A START with keep estimates clear sets them to 0.
+The round-trip delay of the result is the capture delay x 64 + TAU, as a
+signed 32-bit value in samples with 6 fraction bits.
+
+1.9 Timing of the estimates
+-------------------------------------------------------------------------------
+
+Symbol m is rotated with the estimates of the peak run after pair
+floor(m/2) - 1, for m >= 2, and with the estimates held at the exchange's
+start for m = 0 and 1. The FFT's last stage of a symbol waits until that peak
+run is over, so the model's order of events holds at any sample rate.
+
+2 Units and pipeline
+===============================================================================
+
+2.1 Units
+-------------------------------------------------------------------------------
+
+The units of `gusty_core` are listed in the next table, with the cell counts
+planned at a 16-bit datapath.
+
+=============  ==========  =========  ===========================================
+instance       module      clock      work
+=============  ==========  =========  ===========================================
+u_smp_port     smp_port    smp_clk    DDR capture, sample counter, trigger
+                                      detection, writes to the sample FIFO
+u_link_if      link_if     hclk       pad registers, input and output framers,
+                                      output packet buffer
+u_pkt_ctrl     pkt_ctrl    clk        packet decode, registers, twiddle load,
+                                      answers and event packets
+u_seq          seq         clk        exchange state, buffer rotation, unit
+                                      starts and clock-gate enables
+u_mixer        mixer       clk        phase generator, sine and cosine,
+                                      12 x 16 complex multiply
+u_fft          fft         clk        address generator, butterfly, twiddle
+                                      fetch, buffer and twiddle port routing
+u_rotator      rotator     clk        phase ramp, sine and cosine, DW x 16
+                                      complex multiply
+u_accum        accum       clk        read-add-write into the accumulator banks,
+                                      read port for the peak unit
+u_peak         peak        clk        peak search, interpolation, estimates
+u_mbist        mbist       clk        March C- on all 11 SRAMs
+=============  ==========  =========  ===========================================
+
+2.2 Unit interfaces
+-------------------------------------------------------------------------------
+
+Every signal between units is on `clk` unless it crosses through a FIFO or a
+synchronizer. A pulse is high for one cycle. The tables give each unit's
+ports beyond clock and reset, named as in the RTL.
+
+The sample FIFO (async_fifo, 57 bits, 4 words) carries a word
+{trig, count[31:0], i[11:0], q[11:0]} for each sample from `smp_port` to
+`seq`. The input byte FIFO (9 bits, 8 words) carries {first, byte[7:0]} from
+`link_if` to `pkt_ctrl`, with first set on a packet's type byte, and the output
+byte FIFO (9 bits, 8 words) carries the same from `pkt_ctrl` to `link_if`.
+
+`seq` pops every sample word and passes captured samples to the mixer.
+
+==================  ===  =======================================================
+mixer port          dir  meaning
+==================  ===  =======================================================
+in_valid            in   a sample to dechirp
+in_i, in_q [11:0]   in   the sample
+in_n [9:0]          in   sample index within the symbol
+in_up               in   1 for an up symbol
+in_buf [1:0]        in   capture buffer
+out_we              out  write to the capture buffer
+out_buf [1:0]       out  buffer
+out_addr [9:0]      out  bitrev10(n)
+out_wdata [31:0]    out  {yi, yr}
+out_last            out  with the write of n = 1023
+==================  ===  =======================================================
+
+The FFT routes the mixer's writes and its own accesses to the six buffer
+banks, and the twiddle loads of `pkt_ctrl` and its own reads to the twiddle
+memory. Buffer word address a lives in bank (xor of the 10 bits of a) of its
+buffer, at row a >> 1.
+
+==================  ===  =======================================================
+fft port            dir  meaning
+==================  ===  =======================================================
+start               in   pulse: transform the symbol in buffer src
+src [1:0]           in   buffer holding the captured symbol
+work [1:0]          in   free buffer for the ping-pong
+sym_m [4:0]         in   symbol index, passed to the bin stream
+hold_last           in   1 holds the last stage from starting
+busy                out  from start until the last bin has left
+mix_*               in   the mixer's write port (above)
+tw_we               in   twiddle load write from pkt_ctrl
+tw_addr [7:0]       in   twiddle entry
+tw_wdata [31:0]     in   {sin, cos}
+buf_en/we/addr/     out  six buffer bank ports, to the SRAM wrappers
+wdata, rdata        in
+twd_en/we/addr/     out  twiddle memory port
+wdata, rdata        in
+bin_valid           out  a bin of the last stage
+bin_k [9:0]         out  bin index
+bin_re, bin_im      out  DW bits each
+bin_m [4:0]         out  symbol index
+bin_last            out  with the 1,024th bin of the symbol
+==================  ===  =======================================================
+
+The rotator passes the bin stream on with a fixed latency, rotated.
+
+==================  ===  =======================================================
+rotator port        dir  meaning
+==================  ===  =======================================================
+bin_*               in   the FFT's bin stream
+est_f, est_t [15:0] in   F and T from the peak unit
+rot_valid, rot_k,   out  the rotated bin stream; rot_up is bit 0 of m
+rot_re, rot_im,          inverted, rot_first is m < 2
+rot_up, rot_first,
+rot_last
+==================  ===  =======================================================
+
+The accumulator owns the four accumulator banks. It serves the peak unit only
+while no bins arrive, which the sequencer ensures.
+
+==================  ===  =======================================================
+accum port          dir  meaning
+==================  ===  =======================================================
+rot_*               in   the rotated bin stream
+pk_rd               in   read row pk_row of all four banks
+pk_row [8:0]        in   row
+pk_valid            out  two cycles after pk_rd
+pk_up0, pk_up1,     out  the four 64-bit words
+pk_dn0, pk_dn1
+acc_done            out  pulse with the last write of a symbol
+acc_en/we/addr/     out  four bank ports, to the SRAM wrappers
+wdata, rdata        in
+==================  ===  =======================================================
+
+The peak unit reads both accumulators and holds the estimates.
+
+==================  ===  =======================================================
+peak port           dir  meaning
+==================  ===  =======================================================
+start               in   pulse: run after a pair
+clear               in   pulse: set the estimates to 0
+pk_rd, pk_row       out  reads through the accumulator
+pk_*                in   read data
+busy                out  from start to done
+done                out  pulse when the results below are loaded
+p_up, p_dn,         out  16-bit results of section 1.8
+freq, tau
+mag_up, mag_dn      out  32-bit magnitudes
+est_f, est_t        out  F and T
+==================  ===  =======================================================
+
+2.3 Sequencer
+-------------------------------------------------------------------------------
+
+The sequencer holds the exchange state (idle, armed, delay, capture), the
+buffer rotation and the per-exchange record of trigger count and capture
+delay. When an exchange is armed it takes the first word with trig set as the
+trigger, counts to TRIG + capture delay, and passes the 2P x 1,024 samples
+from there to the mixer. Three buffers rotate. While the mixer fills one with
+symbol m, the FFT of symbol m - 1 uses the other two: stage 0 reads the
+captured buffer and writes the work buffer, and each later stage reads the
+buffer that the stage before wrote. When the mixer's last write of a symbol is
+done and the FFT is idle, the FFT starts on it, and the next symbol is
+captured into the buffer that is free. If the FFT is still busy when a symbol's
+capture ends, the exchange ends with OVERRUN. After each down symbol's last
+accumulator write the sequencer starts the peak unit, and it holds the FFT's
+last stage while a peak run is due or running. The sequencer records the
+exchange's trigger count and capture delay when its capture starts, and keeps
+them with the exchange until its result has been queued, so continuous
+exchanges never mix their records. SYMBOL_CYCLES is the longest count from
+the cycle of a symbol's last mixer write to the cycle of its acc_done.
+
+2.4 Cycle budget
+-------------------------------------------------------------------------------
+
+A symbol takes at most 6,500 cycles from the end of its capture to its last
+accumulator write. The plan is given in the next table. At 13 MS/s a symbol
+arrives every 9,060 cycles, so a quarter of the time is spare, and the peak
+unit has 7,886 cycles between a pair's last accumulator write and the next
+symbol's first.
+
+======================================================  ======
+step                                                    cycles
+======================================================  ======
+stages 0 to 8, 512 butterflies each and a drain of 25    4,833
+stage 9, one bin a cycle into rotator and accumulator    1,024
+drains and hand-over                                       150
+total                                                    6,007
+======================================================  ======
+
+3 Memories
+===============================================================================
+
+3.1 Instances
+-------------------------------------------------------------------------------
+
+The memories are the kit's single-port RM_IHPSG13_1P macros behind the
+wrappers sram_512x32, sram_512x64 and sram_256x32, as listed.
+
+==============================  =========  ===================================
+instances                       wrapper    use
+==============================  =========  ===================================
+u_buf0_b0 to u_buf2_b1 (6)      512x32     three sample and FFT buffers, two
+                                           banks each
+u_acc_up_b0, u_acc_up_b1,       512x64     up and down accumulators, bins 0
+u_acc_dn_b0, u_acc_dn_b1                   to 511 in b0 and 512 to 1,023 in b1
+u_twiddle                       256x32     twiddle table
+==============================  =========  ===================================
+
+3.2 Wrapper and access rules
+-------------------------------------------------------------------------------
+
+A wrapper has a functional port (en, we, addr, wdata), a BIST port (bist_en,
+bist_men, bist_wen, bist_addr, bist_din) and one read data output. A read
+requested in cycle t (en high and we low at the edge that ends t) gives rdata
+in cycle t + 2, from a register that takes the macro's output at the end of
+t + 1 with no logic between. The macro's delay input is tied to 1 and its bit
+mask to all ones. An SRAM is enabled only in a cycle in which it is written,
+or read for data that is used. Both butterfly operands lie in different banks,
+because their addresses differ in one bit and so in parity. Each accumulator
+bank alternates read and write cycles while bins arrive, and the update of a
+bin takes at most five cycles from its read request to its write.
+
+4 Clocks, resets and modes
+===============================================================================
+
+The three functional clocks are asynchronous. Each arrives on its own pad and
+has a test clock mux near the pad that selects `scan_clk` in test mode. The
+table lists the clocks.
+
+==========  =========================  ===========  =========================
+clock       period                     shift mode   logic
+==========  =========================  ===========  =========================
+clk         8.695 ns                   scan_clk     everything but below
+hclk        20 ns                      scan_clk     link_if
+smp_clk     76.92 ns, both edges       scan_clk     smp_port
+scan_clk    40 ns                      itself       every scan flop
+==========  =========================  ===========  =========================
+
+Crossings use two-flop synchronizers (sync_2ff) and asynchronous FIFOs
+(async_fifo) with Gray-coded pointers. Each crossing is bounded to 8.0 ns
+without clock latency, and its hold is cut in functional mode. Each domain
+has its own reset pin, released through reset_sync, which passes the pin
+straight through in test mode so that shifting never resets a flop. A
+crossing FIFO is held empty while either side is in reset. `func` holds
+`test_mode` and `scan_en` at 0. `shift` holds `test_mode` at 1 and the resets
+inactive, and times `scan_en` as an input of `scan_clk`, so it covers shift
+and slow capture.
+
+5 Clock gating and power
+===============================================================================
+
+Each unit sits behind its own clock_gate, a latch-based gate with a test
+enable, near its clock root. The sequencer drives the core units' enables from
+registers placed beside the gates. The `smp_port` and `link_if` gates take
+their enables through a synchronizer in their own domain. The ungated flops are
+the sequencer, the synchronizers, the pad registers, the sample counter and
+trigger detector, the FIFO pointers and the host input framer. At least 90%
+of all flops are behind a unit-level gate. The power workloads are 40,000 core
+cycles each, from a symbol's last accumulator write in steady state: full load
+(continuous exchanges at 13 MS/s), partial load (3.25 MS/s) and idle. Standard
+cell power at idle must be at most 15% and at partial load at most 45% of full
+load. SRAM power and each SRAM's enable count are reported apart.
+
+6 Test
+===============================================================================
+
+Full scan has eight chains on `scan_clk`, with `hin_data[7:0]` as inputs and
+`hout_data[7:0]` as outputs in test mode, balanced to within one flop and
+stitched by placement. Falling-edge flops lead their chain, lockup latches join
+clock trees where a chain crosses, and no chain ends on a synchronizer's first
+stage. Memory BIST runs March C- on all memories at once through their BIST
+ports.
