@@ -1,0 +1,85 @@
+===============================================================================
+gusty-tof design review
+===============================================================================
+
+The architecture was reviewed before design work began, against the
+requirements alone, by working concrete cases through it. A second review of
+the plan followed. Every finding below changed the plan or the specification,
+and each is covered by a test or a run. The severity is serious where the
+chip would give a wrong result or miss a target, and minor otherwise.
+
+1 First review
+===============================================================================
+
+The findings of the first review are listed in the next table.
+
+=====  ===================================  ========  ==============================  ===============================
+item   failing case                         severity  fix                             covered by
+=====  ===================================  ========  ==============================  ===============================
+DR-1   bins k and k + 512 of a last-stage   serious   accumulator banks split on      bench run workload, with the
+       butterfly have the same parity, so             bin bit 9, so each butterfly    accumulator's alternation and
+       parity banks need two reads and                sends one bin to each bank      five-cycle assertions, and
+       two writes of one bank in two                                                  FIGURE symbol_cycles at most
+       cycles, and stage 9 doubles to                                                 6,500
+       7,031 cycles a symbol
+DR-2   a clipped sample at 45 degrees       serious   the mixer keeps one guard bit   bench run clipped against the
+       gives 2,895 + j0, which wraps a                (shift of DATA_WIDTH - 13), so  model, and the model's wrap
+       16-bit part placed at full scale,              halving stages never wrap       flag (model test of a clipped
+       and halving stages do not help                                                 and an unguarded input)
+DR-3   BIST leaves the twiddles at zero,    serious   twiddles-valid bit, cleared by  bench run bist: load, BIST,
+       and a later exchange gives a wrong             BIST and core reset; START      START refused, reload, START
+       result with no error; BIST during              refused while it is clear;      matched; BIST right after the
+       a peak run corrupts it                         BIST refused until the result   last symbol refused
+                                                      is queued
+DR-4   a core reset in mid-packet, or a     serious   framing in the hclk domain;     bench runs reset_core and
+       host link reset alone, leaves the              whole packets buffered before   reset_host with hout_ready
+       host out of step with the framing              hout_valid; cut input packets   throttled and a packet parser
+                                                      discarded; STATUS RESET first   on both links
+DR-5   clock gates of the smp_clk and hclk  serious   enables synchronized in their   signoff crossings in func, and
+       units take enables from clk, can              own domain; counter, trigger    bench run trigger: a packet in
+       clip pulses, and a closed gate                 detector, FIFO pointers and     idle, a trigger before START
+       stops the timestamp and the input              input framer on ungated clocks
+       framer
+DR-6   shifting through a reset             serious   reset_sync passes the pin in    the scan shift simulation with
+       synchronizer resets the chip                   test mode; resets held in       a 0011 pattern through every
+                                                      shift                           chain (not run yet)
+DR-7   with scan_en held in shift, no       serious   shift holds only test_mode and  signoff timing in shift at the
+       capture path between clock trees               the resets; scan_en is timed    fast corner (not run yet)
+       is ever timed                                  as a scan_clk input
+DR-8   26 south pads do not fit a 2.5 mm    serious   pads rebalanced to at most 23   the floorplan step placing all
+       die                                            a side                          72 pads and the floorplan check
+                                                                                      of pad sides
+DR-9   a square core at 53% is narrower     serious   core at least 1,860 um wide,    the floorplan check of
+       than row A1 with its corridor, and             height from 53% counted as      utilization, keep-out and
+       the utilization definitions differ             signoff counts it               macros, and the flow through
+                                                                                      global placement
+DR-10  ungated flops may exceed 10%         serious   register file behind its own    gated-flop share counted from
+                                                      gate; share counted from the    the first synthesized netlist
+                                                      first synthesis
+DR-11  power windows from a symbol          minor     windows start at a symbol's     partial-load power at two
+       boundary overstate partial load                last accumulator write          window offsets (not run yet)
+=====  ===================================  ========  ==============================  ===============================
+
+2 Second review
+===============================================================================
+
+The cases of the second review are listed in the next table.
+
+=====  ===================================  ========  ==============================  ===============================
+item   failing case                         severity  fix                             covered by
+=====  ===================================  ========  ==============================  ===============================
+R2-1   at a carrier offset of 0.25 bin the  serious   the rotator turns symbol m by   bench run offset against the
+       dechirped peak turns 90 degrees a              m F, and the peak unit runs     model, and the model test that
+       symbol, so four up symbols add to              after every pair so that F is   the sum cancels without the m F
+       zero and the estimates never lock              known from the second pair on   term and adds up with it
+R2-2   the capture window opened when the   serious   capture starts at the sample    bench run trigger, with START
+       start packet happened to arrive,               counted TRIG + capture delay,   at different times against the
+       so the delay moved with the                    and every sample carries its    same trigger
+       packet's arrival                               count through the sample FIFO
+R2-3   in continuous exchanges the next     serious   the sequencer keeps each        bench run workload: both
+       trigger overwrote the timestamp                exchange's trigger count with   RESULT packets of continuous
+       before the result was built                    it until its result is queued   exchanges compared
+R2-4   hrst_n alone clears the framing,     serious   hrst_n aborts the packet in     bench run reset_host, with the
+       and a host that continues its                  progress both ways and the      packet parser on both links
+       packet is read out of step                     host restarts its framing
+=====  ===================================  ========  ==============================  ===============================
