@@ -159,7 +159,7 @@ pointer continues it. Any other first index, or one that would run past entry
 -------------------------------------------------------------------------------
 
 A RESULT packet is sent for every exchange that ends normally. Its fields come
-from the peak run after the exchange's last up/down pair (spec section 3.7).
+from the peak run after the exchange's last up/down pair (spec section 1.8).
 The table gives the payload.
 
 ======  =====  ================================================================
@@ -236,13 +236,13 @@ armed or capturing are dropped.
 
 With continuous set, the next exchange is armed as soon as the last sample of
 the previous one is captured, and a trigger at least 8 samples after that last
-sample is seen. STOP clears continuous mode: an exchange that is capturing or
-being processed finishes and sends its RESULT, and one that is only armed is
+sample is seen. STOP clears continuous mode: an exchange whose trigger has been
+seen finishes and sends its RESULT, and one still waiting for its trigger is
 ended at once, with no result. A START is answered with ACK. A START with keep
 estimates clear sets both estimates to 0 first.
 
 The peak unit runs after every pair, and its estimates rotate the symbols that
-follow (spec section 3.6). An exchange counts as running from the ACK of START
+follow (spec sections 1.6 and 1.9). An exchange counts as running from the ACK of START
 until its RESULT, OVERRUN or ABORTED packet is queued, and in continuous mode
 until the last exchange after STOP has ended.
 

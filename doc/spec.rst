@@ -97,15 +97,19 @@ a + 1, a + 513 and so on, one bin a cycle.
 -------------------------------------------------------------------------------
 
 Bin k = 0 to 1,023 of symbol m, Z = (Zr, Zi), is rotated by the phase
-psi = (m F + k T) mod 65536, where F and T are the frequency and timing terms
-of the current estimates (section 1.8). With (c, s) from section 1.3 for psi:
+psi = (2 floor(m/2) F + k T) mod 65536, where F is the frequency term of the
+latest estimates and T the timing term taken when the exchange's first symbol
+reaches the rotator (section 1.8). With (c, s) from section 1.3 for psi:
 
     Zr' = rnd(Zr c + Zi s, 15)
     Zi' = rnd(Zi c - Zr s, 15)
 
-The m F term turns each symbol back by the carrier phase that the frequency
-offset has added since the exchange began, so that symbols add coherently at
-any offset. The k T term is the per-bin ramp of the timing estimate.
+The F term turns the symbols of pair j back by the carrier phase that the
+frequency offset has added over the 2j symbols since the exchange began, so
+that each accumulator keeps the phase of its own first symbol at any offset.
+The first pair is never turned by F. The k T term is the per-bin ramp of the
+timing estimate. It is the same for every symbol of an exchange, so it moves
+no magnitude.
 
 1.7 Accumulators
 -------------------------------------------------------------------------------
@@ -122,9 +126,10 @@ bits, and every later symbol adds it. No sum can wrap with 15 pairs.
 
 For each accumulator the magnitude of bin k is M[k] = |re| + |im|, 33 bits.
 The peak bin k* is the lowest k with the largest M. With Ml = M[(k*-1) mod
-1024], Mc = M[k*] and Mr = M[(k*+1) mod 1024], num = Mr - Ml and
-den = 2 (2 Mc - Ml - Mr). The fraction is d = 0 when den = 0, otherwise
-d = sign(num) min(32, floor(64 |num| / den)). The peak position is
+1024], Mc = M[k*] and Mr = M[(k*+1) mod 1024], the fraction d is
+floor(64 Mr / (Mc + Mr)) when Mr > Ml, -floor(64 Ml / (Mc + Ml)) when
+Ml > Mr, and 0 when Ml = Mr. This ratio of the larger neighbour to the peak
+suits the unwindowed transform, whose main lobe is a sinc. The peak position is
 p = (64 k* + d) mod 65536, read as a signed 16-bit value, in bins with 6
 fraction bits. The magnitude reported is min(Mc, 2^32 - 1).
 
@@ -135,18 +140,20 @@ From the up peak pu and the down peak pd (17-bit signed sums):
     F    = (FREQ mod 64) x 1024
     T    = TAU mod 65536
 
-Each peak run loads FREQ, TAU, F and T, and the rotator uses the new F and T
-from the next symbol on. A START with keep estimates clear sets them to 0.
+Each peak run loads FREQ, TAU, F and T. The rotator uses the new F from the
+next symbol on, and takes T at the first symbol of the next exchange. A START
+with keep estimates clear sets all four to 0.
 The round-trip delay of the result is the capture delay x 64 + TAU, as a
 signed 32-bit value in samples with 6 fraction bits.
 
 1.9 Timing of the estimates
 -------------------------------------------------------------------------------
 
-Symbol m is rotated with the estimates of the peak run after pair
-floor(m/2) - 1, for m >= 2, and with the estimates held at the exchange's
-start for m = 0 and 1. The FFT's last stage of a symbol waits until that peak
-run is over, so the model's order of events holds at any sample rate.
+Symbol m >= 2 is rotated with the F of the peak run after pair
+floor(m/2) - 1. The FFT's last stage of a symbol waits until that peak run is
+over, so the model's order of events holds at any sample rate. The T of an
+exchange is the one loaded by the last peak run before its symbol 0, or 0
+after a START that clears the estimates.
 
 2 Units and pipeline
 ===============================================================================
