@@ -19,6 +19,13 @@ ACC_BITS = 32
 CLK_PERIOD_PS = 8695
 FFT_BUSY_MIN = 4833 + 1024
 FFT_BUSY_MAX = 6500
+PEAK_BUDGET = 7886
+
+# STOP after the first RESULT of a continuous run
+# A trigger up to 600 samples at 13 MS/s (150 at 3.25 MS/s) after a capture is
+# taken as seen, because the first RESULT needs FFT_BUSY_MIN cycles to leave.
+SEEN_BEFORE_STOP_PS = 600 * 2 * 38460
+LINK_ALLOWANCE_PS = 4_000_000
 
 # A trigger this close after a mid-stream START may come before its ACK, so
 # such a stream is refused rather than guessed.
@@ -209,7 +216,7 @@ def bin_order():
 
 def rotate(zr, zi, m, est_f, est_t, dw, check):
     k = np.arange(N, dtype=np.int64)
-    psi = (m * est_f + k * est_t) % PHASE_MOD
+    psi = (2 * (m // 2) * est_f + k * est_t) % PHASE_MOD
     cos, sin = sincos(psi)
     rr = check("rotator re", rnd(zr * cos + zi * sin, 15), dw)
     ri = check("rotator im", rnd(zi * cos - zr * sin, 15), dw)
@@ -231,13 +238,12 @@ def peak(acc_re, acc_im):
     k = magnitude.index(center)
     left = magnitude[(k - 1) % N]
     right = magnitude[(k + 1) % N]
-    num = right - left
-    den = 2 * (2 * center - left - right)
-    if den == 0:
-        frac = 0
+    if right > left:
+        frac = (64 * right) // (center + right)
+    elif left > right:
+        frac = -((64 * left) // (center + left))
     else:
-        frac = min(32, (64 * abs(num)) // den)
-        frac = -frac if num < 0 else frac
+        frac = 0
     position = int(wrap((64 * k + frac) % PHASE_MOD, 16))
     return {
         "k": k,
@@ -326,8 +332,36 @@ def overruns(half_period_ps):
     raise ValueError(f"a symbol of {cycles:.0f} cycles may or may not overrun")
 
 
+def latest_stop_ps():
+    return (FFT_BUSY_MAX + PEAK_BUDGET) * CLK_PERIOD_PS + LINK_ALLOWANCE_PS
+
+
+def seen_before_stop(lines_after, half_period_ps):
+    """Whether the next exchange has its trigger when the STOP arrives.
+
+    The STOP is sent on the first RESULT. A trigger close enough to the end of
+    the first capture is taken as seen, one after the latest STOP as never
+    seen, and one in between is refused because the outcome depends on the
+    chip's and the bench's exact timing.
+    """
+    after_ps = lines_after * 2 * half_period_ps
+    if after_ps <= SEEN_BEFORE_STOP_PS:
+        return True
+    if after_ps > latest_stop_ps():
+        return False
+    raise ValueError(f"trigger {lines_after} samples after the capture races the STOP")
+
+
 def process_symbol(state, m, i, q, dw, check, dump=None):
+    """Dechirp, transform, rotate and accumulate symbol m of an exchange.
+
+    The T of the estimates is taken at m = 0 and held in the state until the
+    exchange ends, while F is read afresh for every symbol.
+    """
     up = m % 2 == 0
+    est = state["est"]
+    if m == 0:
+        state["exchange_t"] = est.t
     yr, yi = mix(i, q, up, dw, check)
     address = bitrev10(np.arange(N))
     buf_re = np.zeros(N, dtype=np.int64)
@@ -336,8 +370,7 @@ def process_symbol(state, m, i, q, dw, check, dump=None):
     buf_im[address] = yi
     stages = [] if dump is not None else None
     zr, zi = fft(buf_re, buf_im, dw, check, stages)
-    est = state["est"]
-    rr, ri = rotate(zr, zi, m, est.f, est.t, dw, check)
+    rr, ri = rotate(zr, zi, m, est.f, state["exchange_t"], dw, check)
     acc = state["up"] if up else state["down"]
     accumulate(acc, m, rr, ri, check)
     if dump is not None:
@@ -348,7 +381,7 @@ def process_symbol(state, m, i, q, dw, check, dump=None):
             "bins": (zr, zi),
             "rotated": (rr, ri),
             "est_f": est.f,
-            "est_t": est.t,
+            "est_t": state["exchange_t"],
             "acc": (acc[0].copy(), acc[1].copy()),
         })
 
@@ -382,6 +415,7 @@ def run_exchange(state, i, q, pairs, dw, check, dump=None):
 def new_state():
     return {
         "est": Estimates(),
+        "exchange_t": 0,
         "up": [np.zeros(N, dtype=np.int64), np.zeros(N, dtype=np.int64)],
         "down": [np.zeros(N, dtype=np.int64), np.zeros(N, dtype=np.int64)],
     }
@@ -450,16 +484,9 @@ def run_case(trig, i, q, cfg, start_line, stop_after_first, half_period_ps,
         if stop_after_first:
             if len(exchanges) == 2:
                 break
-            # The STOP follows the first RESULT, which leaves no earlier than
-            # FFT_BUSY_MIN cycles after the capture ends. A second exchange
-            # must have started its capture by then, or the outcome depends on
-            # the bench's reaction time.
-            latest = stop - 1 + FFT_BUSY_MIN * CLK_PERIOD_PS / (2 * half_period_ps)
             following = [t for t in triggers if t >= stop - 1 + 8]
-            if not following:
+            if not following or not seen_before_stop(following[0] - (stop - 1), half_period_ps):
                 break
-            if following[0] + settings["delay"] > latest:
-                raise ValueError(f"trigger at line {following[0]} races the STOP")
         armed_from = stop - 1 + 8
     return results, 0, exchanges
 

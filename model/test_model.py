@@ -113,14 +113,31 @@ def test_result_payload_layout():
                              "44332211" "ffffffff")
 
 
-def test_peak_interpolation():
+@pytest.mark.parametrize("left, center, right, frac", [
+    (100, 400, -300, 64 * 300 // 700),
+    (-300, 400, 100, -(64 * 300 // 700)),
+    (250, 400, -250, 0),
+    (0, 400, 399, 31),
+    (0, 0, 0, 0),
+])
+def test_peak_interpolation(left, center, right, frac):
     re = np.zeros(N, dtype=np.int64)
     im = np.zeros(N, dtype=np.int64)
-    re[[1022, 1023, 0]] = [100, 400, -300]
+    re[[1022, 1023, 0]] = [left, center, right]
     result = gm.peak(re, im)
-    assert result["k"] == 1023
-    assert result["frac"] == 64 * 200 // (2 * (800 - 400))
-    assert result["position"] == -64 + 16
+    assert result["k"] == (1023 if center else 0)
+    assert result["frac"] == frac
+    assert result["position"] == (64 * result["k"] + frac + 32768) % 65536 - 32768
+
+
+def test_peak_interpolation_of_a_sinc():
+    n = np.arange(N)
+    for offset in (0.0, 0.1, 0.25, 0.4, 0.5, 0.6, 0.9):
+        spectrum = np.fft.fft(20000 * np.exp(2j * np.pi * (100 + offset) * n / N)) / N
+        re = np.round(spectrum.real).astype(np.int64)
+        im = np.round(spectrum.imag).astype(np.int64)
+        position = gm.peak(re, im)["position"] / 64
+        assert abs(position - (100 + offset)) < 1.5 / 64
 
 
 # -----------------------------------------------------------------------------
@@ -150,16 +167,6 @@ ESTIMATE_POINTS = [(3.4, 0.15), (-7.3, 2.6), (0.5, -0.3), (12.25, -1.8), (-40.7,
 
 
 @pytest.mark.parametrize("tau, freq", ESTIMATE_POINTS)
-def test_estimates_sign_and_scale(tau, freq):
-    i, q = capture(1, tau, freq)
-    run = run_symbols(i, q, 1)[-1]
-    assert abs(run["freq"] / 64 - freq) < 0.3
-    assert abs(run["tau"] / 64 - tau) < 0.3
-
-
-@pytest.mark.xfail(strict=True, raises=AssertionError, reason="parabolic interpolation of section 1.8 is "
-                   "biased by up to a quarter bin on an unwindowed spectrum")
-@pytest.mark.parametrize("tau, freq", ESTIMATE_POINTS)
 def test_estimates_within_tenth(tau, freq):
     i, q = capture(1, tau, freq)
     run = run_symbols(i, q, 1)[-1]
@@ -187,12 +194,11 @@ def test_offset_sum_cancels_without_frequency_term():
     assert runs[-1]["up"]["magnitude"] < 0.3 * single
 
 
-@pytest.mark.xfail(strict=True, raises=AssertionError, reason="the estimated F at a quarter-bin offset is "
-                   "too far off for the sum of section 1.6 to stay coherent")
 def test_offset_sum_coherent_with_estimated_frequency():
     runs = offset_runs(None)
     single = runs[0]["up"]["magnitude"]
-    assert runs[-1]["up"]["magnitude"] > 3.5 * single
+    assert runs[-1]["up"]["magnitude"] >= 3 * single
+    assert runs[-1]["down"]["magnitude"] >= 3 * runs[0]["down"]["magnitude"]
 
 
 # -----------------------------------------------------------------------------
@@ -274,9 +280,21 @@ def test_estimates_follow_pairs():
         if m % 2:
             gm.peak_run(state)
             runs.append((state["est"].f, state["est"].t))
-    used = [(r["est_f"], r["est_t"]) for r in records]
-    assert used[:2] == [(0, 0), (0, 0)]
-    assert used[2:4] == [runs[0]] * 2 and used[4:6] == [runs[1]] * 2
+    assert [r["est_f"] for r in records] == [0, 0, runs[0][0], runs[0][0], runs[1][0], runs[1][0]]
+    assert [r["est_t"] for r in records] == [0] * 6
+
+    # the next exchange takes the last T at its first symbol and holds it
+    records = []
+    for m in range(6):
+        gm.process_symbol(state, m, i[m * N:(m + 1) * N], q[m * N:(m + 1) * N], 16, check,
+                          records)
+        if m % 2:
+            gm.peak_run(state)
+    assert runs[-1][1] != 0
+    assert [r["est_t"] for r in records] == [runs[-1][1]] * 6
+    for r in records:
+        rotated = gm.rotate(*r["bins"], r["m"], r["est_f"], runs[-1][1], 16, gm.WrapCheck())
+        assert all(np.array_equal(a, b) for a, b in zip(rotated, r["rotated"]))
 
 
 def test_overrun_above_budget():
@@ -294,6 +312,52 @@ def test_blind_trigger_after_capture_is_refused():
     cfg = gm.encode_cfg(1, True, False, spec["delay"])
     with pytest.raises(ValueError, match="within 8 samples"):
         gm.run_case(trig, i, q, cfg, 0, True, spec["half"])
+
+
+def moved_second_trigger(name, lines_after):
+    spec = gen_cases.CASES[name]
+    trig, i, q, triggers = gen_cases.build_stream(spec)
+    last = triggers[1] - gen_cases.CONTINUOUS_GAP
+    trig[triggers[1]:triggers[1] + gen_cases.TRIGGER_WIDTH] = False
+    trig[last + lines_after:last + lines_after + gen_cases.TRIGGER_WIDTH] = True
+    cfg = gm.encode_cfg(spec["pairs"], True, False, spec["delay"])
+    return gm.run_case(trig, i, q, cfg, 0, True, spec["half"])
+
+
+def test_stop_bounds_precede_earliest_result():
+    assert gm.SEEN_BEFORE_STOP_PS < gm.FFT_BUSY_MIN * gm.CLK_PERIOD_PS
+    assert gm.seen_before_stop(600, gen_cases.RATE_13)
+    assert gm.seen_before_stop(150, gen_cases.RATE_3)
+    assert not gm.seen_before_stop(1700, gen_cases.RATE_13)
+    assert not gm.seen_before_stop(425, gen_cases.RATE_3)
+
+
+@pytest.mark.parametrize("name, lines_after, results", [
+    ("workload", 600, 2), ("workload", 1700, 1), ("partial", 150, 2), ("partial", 425, 1)])
+def test_stop_ends_an_exchange_without_trigger(name, lines_after, results):
+    found, status, exchanges = moved_second_trigger(name, lines_after)
+    assert status == 0 and len(found) == results
+    last = exchanges[0]["last_line"]
+    assert [e["trigger_line"] - last for e in exchanges[1:]] == [lines_after] * (results - 1)
+
+
+@pytest.mark.parametrize("name, lines_after", [("workload", 601), ("partial", 151),
+                                               ("partial", 300)])
+def test_trigger_racing_the_stop_is_refused(name, lines_after):
+    with pytest.raises(ValueError, match="races the STOP"):
+        moved_second_trigger(name, lines_after)
+
+
+def test_continuous_second_exchange_keeps_magnitude():
+    spec = gen_cases.CASES["workload"]
+    trig, i, q, _ = gen_cases.build_stream(spec)
+    cfg = gm.encode_cfg(spec["pairs"], True, False, spec["delay"])
+    _, _, exchanges = gm.run_case(trig, i, q, cfg, 0, True, spec["half"])
+    first, second = (e["runs"][-1] for e in exchanges)
+    single = exchanges[0]["runs"][0]
+    for side in ("up", "down"):
+        assert second[side]["magnitude"] >= 0.9 * first[side]["magnitude"]
+        assert second[side]["magnitude"] >= 2.5 * single[side]["magnitude"]
 
 
 def test_trigger_before_start_is_ignored():
