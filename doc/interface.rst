@@ -325,8 +325,8 @@ ABORTED. One whose capture has ended finishes and sends its RESULT.
 
 After each reset ends, the first transfer is taken as follows. On the host
 input link, a byte offered from the first `hclk` cycle on is taken once
-`hin_ready` is high, at most 4 `hclk` cycles after the reset that held it
-ends. On the output link the first packet after a core reset is STATUS RESET.
+`hin_ready` is high, at most 6 `hclk` cycles after the pin of the reset that
+held it rises, when no other reset is held. On the output link the first packet after a core reset is STATUS RESET.
 On the sample port, counting starts as section 4.1 says.
 
 6 Test mode
