@@ -1,0 +1,20 @@
+// ----------------------------------------------------------------------------
+// clock_gate.sv   unit clock gate on the kit latch cell
+// ----------------------------------------------------------------------------
+
+module clock_gate (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+  (* keep, dont_touch = "true" *)
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (en),
+    .SCE  (test_en),
+    .GCLK (gclk)
+  );
+
+endmodule
