@@ -1,0 +1,122 @@
+# ----------------------------------------------------------------------------
+# Makefile   synthesis, floorplan and placement of gusty_tof
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+DATA_WIDTH    ?= 16
+THREADS       ?= 4
+BUILD         ?= build
+SCAN_SWAP_TCL ?=
+OPENROAD      ?= openroad
+
+SYNTH_DIR  := $(BUILD)/synth
+LAYOUT_DIR := $(BUILD)/layout
+REPORT_DIR := $(BUILD)/reports
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SDC  := constraints/flow.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+.PHONY: all synth floorplan place check-floorplan picture versions clean FORCE
+all: place
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage depends on a stamp that holds the hashes of its inputs and its
+# settings. The stamp is rewritten only when they change, so a stage runs
+# again on new content and not on a new file date.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs one step with its log, and shows the end of the log when it fails
+define run
+	@mkdir -p $(@D) $(REPORT_DIR)
+	@echo "$(2): $(3)"
+	@$(1) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(SYNTH_DIR)/gusty_tof.v
+
+$(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl design.json FORCE
+	$(call stamp,DATA_WIDTH=$(DATA_WIDTH))
+
+$(SYNTH_DIR)/gusty_tof.v: $(SYNTH_DIR)/inputs.sha256
+	$(call run,SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) DATA_WIDTH=$(DATA_WIDTH) \
+	  SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) $(SYNTHESIS),synthesis,$(SYNTH_DIR)/synth.log)
+	@cat $(SYNTH_DIR)/summary.txt
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+LAYOUT_ENV  = SDC_FILE=$(FLOW_SDC) NUM_THREADS=$(THREADS) REPORT_DIR=$(REPORT_DIR) SCAN_SWAP_TCL=$(SCAN_SWAP_TCL)
+LAYOUT_DEPS = flow/setup.tcl $(SDC_FILES)
+
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+
+$(LAYOUT_DIR)/1_floorplan.sha256: $(SYNTH_DIR)/gusty_tof.v flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/pdn.tcl \
+                                  $(SCAN_SWAP_TCL) $(LAYOUT_DEPS) FORCE
+	$(call stamp,SCAN_SWAP_TCL=$(SCAN_SWAP_TCL))
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha256
+	$(call run,$(LAYOUT_ENV) NETLIST=$(SYNTH_DIR)/gusty_tof.v LAYOUT_OUT=$(basename $@) \
+	  $(LAYOUT) flow/floorplan.tcl,floorplan,$(basename $@).log)
+
+place: $(LAYOUT_DIR)/2_3_place_detail.odb
+
+$(LAYOUT_DIR)/2_1_place_global.sha256: $(LAYOUT_DIR)/1_floorplan.odb flow/place_global.tcl $(LAYOUT_DEPS) FORCE
+	$(call stamp)
+
+$(LAYOUT_DIR)/2_1_place_global.odb: $(LAYOUT_DIR)/2_1_place_global.sha256
+	$(call run,$(LAYOUT_ENV) LAYOUT_IN=$(LAYOUT_DIR)/1_floorplan.odb LAYOUT_OUT=$(basename $@) \
+	  $(LAYOUT) flow/place_global.tcl,global placement,$(basename $@).log)
+
+$(LAYOUT_DIR)/2_2_place_repair.sha256: $(LAYOUT_DIR)/2_1_place_global.odb flow/place_repair.tcl $(LAYOUT_DEPS) FORCE
+	$(call stamp)
+
+$(LAYOUT_DIR)/2_2_place_repair.odb: $(LAYOUT_DIR)/2_2_place_repair.sha256
+	$(call run,$(LAYOUT_ENV) LAYOUT_IN=$(LAYOUT_DIR)/2_1_place_global.odb LAYOUT_OUT=$(basename $@) \
+	  $(LAYOUT) flow/place_repair.tcl,repair,$(basename $@).log)
+
+$(LAYOUT_DIR)/2_3_place_detail.sha256: $(LAYOUT_DIR)/2_2_place_repair.odb flow/place_detail.tcl $(LAYOUT_DEPS) FORCE
+	$(call stamp)
+
+$(LAYOUT_DIR)/2_3_place_detail.odb: $(LAYOUT_DIR)/2_3_place_detail.sha256
+	$(call run,$(LAYOUT_ENV) LAYOUT_IN=$(LAYOUT_DIR)/2_2_place_repair.odb LAYOUT_OUT=$(basename $@) \
+	  $(LAYOUT) flow/place_detail.tcl,detailed placement,$(basename $@).log)
+	@grep -E "^(worst slack|tns)" $(basename $@).log
+
+# ----------------------------------------------------------------------------
+# Checks and pictures
+# ----------------------------------------------------------------------------
+
+check-floorplan: $(LAYOUT_DIR)/2_3_place_detail.odb
+	CHECK_DEF=$(LAYOUT_DIR)/2_3_place_detail.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	  | grep -E "^(PASS|FAIL)|passed"
+
+picture: $(LAYOUT_DIR)/2_3_place_detail.png
+
+$(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.odb flow/picture.tcl
+	$(call run,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/$*.def PICTURE_PNG=$(abspath $@) \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl,picture,$(LAYOUT_DIR)/$*.png.log)
+	@test -s $@ || { echo "no picture written"; exit 1; }
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(REPORT_DIR)

@@ -1,0 +1,13 @@
+# ----------------------------------------------------------------------------
+# place_global.tcl   timing-driven global placement
+# ----------------------------------------------------------------------------
+
+source flow/setup.tcl
+
+# The channels are far below full, so a moderate density keeps each unit
+# together near its macros without crowding the macro pins
+global_placement -timing_driven -routability_driven -density 0.60
+
+set result $::env(LAYOUT_OUT)
+write_db  $result.odb
+write_def $result.def
