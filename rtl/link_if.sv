@@ -7,6 +7,7 @@ module link_if (
   input  logic       hclk_gated,
   input  logic       rst_n,
   input  logic       core_rst,
+  input  logic       core_up,
 
   input  logic [7:0] hin_data,
   input  logic       hin_valid,
@@ -156,8 +157,12 @@ module link_if (
   assign ready_next = !core_rst
                    && (skid_count_next + (SKID_LOG2 + 1)'(hin_ready) < (SKID_LOG2 + 1)'(1 << SKID_LOG2));
 
-  always_ff @(posedge hclk or negedge rst_n) begin
-    if (!rst_n)
+  // The pin flops also clear at once with a core reset
+  logic pin_rst_n;
+  assign pin_rst_n = rst_n && core_up;
+
+  always_ff @(posedge hclk or negedge pin_rst_n) begin
+    if (!pin_rst_n)
       hin_ready <= 1'b0;
     else
       hin_ready <= ready_next;
@@ -230,8 +235,8 @@ module link_if (
   end
 
   // Output pad registers (ungated)
-  always_ff @(posedge hclk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge hclk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
       hout_valid <= 1'b0;
       hout_data  <= '0;
     end else if (out_moved) begin
