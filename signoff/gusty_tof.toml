@@ -1,0 +1,120 @@
+# ----------------------------------------------------------------------------
+# gusty_tof.toml   sign-off configuration of the gusty-tof chip
+# ----------------------------------------------------------------------------
+
+include = "signoff/gusty_tof.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/gusty_tof.v"
+def   = "build/final/gusty_tof.def"
+gds   = "build/final/gusty_tof.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+
+# The kit's own views are named, because the layout platform's copy of the
+# 512x64 view gives its output capacitance limit in the wrong unit.
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+lib.slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib"
+lib.typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib"
+lib.fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib.slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"
+lib.typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib"
+lib.fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+lib.slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
+lib.typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib"
+lib.fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib"
+
+# ----------------------------------------------------------------------------
+# Corners, ports and crossings
+# ----------------------------------------------------------------------------
+# Pad Liberty at each locked corner
+
+# The I/O cells have no view in the kit's stdcell set, so each corner takes
+# the pad library at its own supply and temperature.
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Ports in shift mode
+
+# In shift mode (which covers slow capture) the sample pins are driven by the
+# tester on scan_clk, like the host link pins. The limits give them a budget
+# in func only, so shift needs its own entry.
+[[timing.port]]
+name     = ["smp_data*", "smp_trig"]
+modes    = ["shift"]
+input_ns = [2.0, 10.0]
+
+# Output pads facing the board
+
+[[timing.macro_pin]]
+name   = ["u_pad_hout_valid/pad", "u_pad_hin_ready/pad", "g_pad_hout_data*/pad"]
+reason = "each sg13g2_IOPadOut16mA drives the 10 pF board load of the specification; its delay tables reach 15 pF, while its Liberty max_capacitance is 2.10 pF at the slow corner, 4.21 pF typical and 6.50 pF fast"
+
+# Crossings
+
+# Resets: pins into the reset synchronizers, func only. In shift the pins are
+# held inactive by case analysis, so they start no crossing there.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "hrst_n", "smp_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, asserted directly and released through the two-flop reset_sync of their own domain"
+
+# Reset state of one domain seen by another
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_rst_clk.stages*", "u_core.u_rst_hclk.stages*", "u_core.u_rst_smp_clk.stages*"]
+reason = "each domain's synchronized reset is passed to the other domains through sync_2ff, so that a crossing FIFO side stays in reset while its other side is"
+
+# Sample port clock gate enable, from the sequencer on clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_seq.smp_on"]
+reason = "the smp_port gate enable passes through sync_2ff on smp_clk, so the gate never sees it change near its own edge"
+
+# Gray pointers of the three FIFOs
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_sample_fifo.wgray*", "u_core.u_sample_fifo.rgray*",
+          "u_core.u_in_fifo.wgray*", "u_core.u_in_fifo.rgray*",
+          "u_core.u_out_fifo.wgray*", "u_core.u_out_fifo.rgray*"]
+reason = "Gray-coded FIFO pointers, one bit changing at a time, into sync_2ff of the other side"
+
+# FIFO words, read once the synchronized write pointer shows them
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_sample_fifo.storage*", "u_core.u_in_fifo.storage*", "u_core.u_out_fifo.storage*"]
+reason = "FIFO words are written before the Gray write pointer that covers them moves, and read only once that pointer has passed the read side's synchronizer"
