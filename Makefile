@@ -8,7 +8,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-DATA_WIDTH    ?= 16
+DATA_WIDTH    ?= 14
 THREADS       ?= 4
 BUILD         ?= build
 SCAN_SWAP_TCL ?=

@@ -19,7 +19,7 @@ RATE_25 = 20000
 TRIGGER_WIDTH = 4
 TAIL = 16
 CONTINUOUS_GAP = 24
-DATA_WIDTH = 16
+DATA_WIDTH = gm.DATA_WIDTH
 
 
 # -----------------------------------------------------------------------------

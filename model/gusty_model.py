@@ -9,6 +9,7 @@ import sys
 
 import numpy as np
 
+DATA_WIDTH = 14
 N = 1024
 STAGES = 10
 PHASE_BITS = 16
@@ -422,7 +423,7 @@ def new_state():
 
 
 def run_case(trig, i, q, cfg, start_line, stop_after_first, half_period_ps,
-             dw=16, check=None, state=None, dump=None, first_trigger=None):
+             dw=DATA_WIDTH, check=None, state=None, dump=None, first_trigger=None):
     """Run the exchanges that one case's sample stream produces.
 
     Returns (results, status, exchanges), where results is the list of RESULT
@@ -628,7 +629,7 @@ def main(argv=None):
     verify.add_argument("--case", action="append")
     for p in (dump, verify):
         p.add_argument("--cases", default=str(cases_folder()))
-        p.add_argument("--data-width", type=int, default=16, choices=(14, 15, 16))
+        p.add_argument("--data-width", type=int, default=DATA_WIDTH, choices=(14, 15, 16))
     args = parser.parse_args(argv)
     if args.command == "dump":
         return command_dump(args)

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module gusty_tof #(
-  parameter int DATA_WIDTH = 16
+  parameter int DATA_WIDTH = 14
 ) (
   input  logic        clk,
   input  logic        hclk,
