@@ -161,8 +161,7 @@ after a START that clears the estimates.
 2.1 Units
 -------------------------------------------------------------------------------
 
-The units of `gusty_core` are listed in the next table, with the cell counts
-planned at a 16-bit datapath.
+The units of `gusty_core` are listed in the next table.
 
 =============  ==========  =========  ===========================================
 instance       module      clock      work
@@ -186,6 +185,25 @@ u_accum        accum       clk        read-add-write into the accumulator banks,
 u_peak         peak        clk        peak search, interpolation, estimates
 u_mbist        mbist       clk        March C- on all 11 SRAMs
 =============  ==========  =========  ===========================================
+
+2.1.1 Data width
+-------------------------------------------------------------------------------
+
+The datapath width DATA_WIDTH is 14. The specification allows 14 to 16 and
+takes the width whose synthesized cell count comes nearest 32,000. The whole
+chip was synthesized at the mission clock at each width (run 001), with the
+counts in the next table.
+
+=====  ======  ===========================
+width  cells   cells less buffers and ties
+=====  ======  ===========================
+14     35,569  33,114
+15     36,026  33,492
+16     36,174  33,904
+=====  ======  ===========================
+
+The width changes the count little, because the mixer multiplies 12-bit
+samples by 16-bit sines whatever the width and the twiddles stay 16 bits.
 
 2.2 Unit interfaces
 -------------------------------------------------------------------------------
@@ -415,3 +433,145 @@ stitched by placement. Falling-edge flops lead their chain, lockup latches join
 clock trees where a chain crosses, and no chain ends on a synchronizer's first
 stage. Memory BIST runs March C- on all memories at once through their BIST
 ports.
+
+7 Floorplan and pad ring
+===============================================================================
+
+7.1 Die and core
+-------------------------------------------------------------------------------
+
+The die is square. Each pad row starts 320 um in from the die edge (70 um to
+the seal ring, 70 um of bond pad, 180 um of I/O cell), so a side of 23 pads of
+80 um needs at least 2,480 um. The core must be at least 1,860 um wide, which
+row A1 sets: two 512x64 macros of 784.48 um with a corridor of about 250 um and
+their halos. Its height follows from 53% utilization, counted as standard
+cells and macros over the whole core area, as sign-off counts it. The next
+table gives the derivation from the synthesized area of run 001.
+
+=====================================  =================
+quantity                               value
+=====================================  =================
+standard cell area, synthesized        515,990 um2
+growth for scan, clock tree, repair    1.20
+planned standard cell area             619,188 um2
+macro area                             1,128,217 um2
+core area needed at 53%                3,297,000 um2
+core width                             1,860.00 um
+core height, 469 rows of 3.78 um       1,772.82 um
+core area                              3,297,445 um2
+gap between core and pad ring          70 um
+die                                    2,640 x 2,640 um
+=====================================  =================
+
+The outline is fixed at RTL freeze from the frozen design's area, and is
+used unchanged from then on.
+
+7.2 Pads
+-------------------------------------------------------------------------------
+
+The 72 pads are spread evenly along their sides with I/O fillers between
+them and corner cells at the corners, as the next table gives.
+
+=====  =================================================  ======  ======  =====  ====
+side   signals                                            VDD     VSS     I/O    pads
+=====  =================================================  ======  ======  =====  ====
+west   smp_clk, smp_data[11:0], smp_trig, smp_rst_n        2       1       2 pr   22
+east   hin_data[7:0], hin_valid, hin_ready                 1       2       2 pr   17
+south  hout_data[7:0], hout_valid, hout_ready, clk,        1       1       2 pr   23
+       hclk, scan_clk, rst_n, hrst_n, test_mode, scan_en
+north  none                                                2       2       3 pr   10
+=====  =================================================  ======  ======  =====  ====
+
+7.3 Macro rows and channels
+-------------------------------------------------------------------------------
+
+Every SRAM has its pins on one long edge, on Metal2, and blocks Metal1 to
+Metal4. The macros stand in four rows with their pins facing two logic
+channels, listed from south to north in the next table.
+
+=====  ===================================================  ======  =========
+row    macros                                               orient  faces
+=====  ===================================================  ======  =========
+A1     u_acc_up_b0, u_acc_up_b1, on the south core edge     MX      channel A
+A2     u_acc_dn_b0, u_acc_dn_b1                             R0      channel A
+B1     u_buf0_b0, u_buf0_b1, u_buf1_b0, u_twiddle           MX      channel B
+B2     u_buf1_b1, u_buf2_b0, u_buf2_b1, on the north edge   R0      channel B
+=====  ===================================================  ======  =========
+
+Channel A (500 um) holds the accumulator, peak unit, rotator and result
+packets. Channel B (530 um) holds the mixer at its west end beside the sample
+pads, the FFT in its middle and the packet controller at its east end. Row A1
+leaves a corridor of 291 um at the middle of the south edge for the clock
+roots and the host output link. Rows A2 and B1 leave aligned gaps of 193 um,
+through which the FFT's last stage reaches the rotator. Row B2 stands west of
+the keep-out.
+
+7.4 Keep-out, layers and grid
+-------------------------------------------------------------------------------
+
+A 300 x 300 um square at the northeast core corner is kept free of cells,
+macros, pins and wires below TopMetal1 for the trim-fuse bank and process
+monitor. Signals are routed on Metal1 to Metal5. The power grid has TopMetal1
+straps (vertical) and TopMetal2 straps (horizontal) over the whole core, fed
+from the 12 core supply pads, and Metal5 straps over the SRAMs join their
+VDD!, VDDARRAY! and VSS! pins on Metal4. The static drop must stay within 2%
+per rail at 1.25 times full-load power, which is 1.6% at full-load power.
+
+8 Timing budgets
+===============================================================================
+
+8.1 Corners and margins
+-------------------------------------------------------------------------------
+
+Setup is met at slow_1p08V_125C with maximum RC, and hold at
+fast_1p32V_m40C with minimum RC. Every clock has 260 ps of setup and 50 ps
+of hold uncertainty in both modes, and every cell and net an early and a late
+derate of 5%.
+
+8.2 SRAM read path
+-------------------------------------------------------------------------------
+
+At the slow corner the 512-word macros give read data 6.4 ns after their
+clock (5.1 ns for the 256-word one). A cycle of 8.695 ns less 0.26 ns of
+uncertainty and a 5% derate on the 6.4 ns leaves about 1.7 ns for the wire
+and the setup of the capture register. The read data is therefore registered
+in the wrapper beside the macro's pins with no logic in between, and the
+macro clocks may run early against their capture registers.
+
+8.3 Port budgets
+-------------------------------------------------------------------------------
+
+Port budgets are at the chip pins, against the edge of the clock pin. The
+table gives the time left inside the chip for each interface.
+
+============================  ======  ===========  ===========  =====================
+interface                     mode    input delay  output dly   time left inside
+============================  ======  ===========  ===========  =====================
+smp_data, each edge           func    0 to 17 ns               21.46 ns less margins
+smp_trig, rising edge         func    0 to 17 ns               59.92 ns less margins
+hin_data, hin_valid,          func,   2 to 10 ns               10 ns less margins
+hout_ready                    shift
+hin_ready, hout_data,         func,                0 to 8 ns    11.74 ns pin to pin
+hout_valid                    shift
+scan_en                       shift   2 to 10 ns               30 ns less margins
+============================  ======  ===========  ===========  =====================
+
+The DDR sample data have half a sample period (38.46 ns) less the 17 ns input
+delay to reach their capture flops. Crossings between the three functional
+clocks are bounded to 8.0 ns without clock latency, and the resets to 8.0 ns
+in `func`.
+
+9 Verification
+===============================================================================
+
+The Python model in model/ writes the stimulus and expected results of each
+bench case into tests/cases/ (model/gen_cases.py). Its own tests check the
+transform against a floating-point FFT, the estimates against the truth of
+the generated signal, coherent accumulation at a carrier offset of 0.25 bin,
+and that its wrap check fails on an input without the guard bit.
+
+The self-checking testbench in tb/ is written from doc/interface.rst and has
+twelve runs, listed in tb/README.rst. The full-load run measures the symbol
+cycle figure and gives the activity for power. The units assert the SRAM
+access rules and the accumulator's five-cycle update, and the bench checks
+every packet boundary on both links.

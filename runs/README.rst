@@ -1,0 +1,21 @@
+===============================================================================
+gusty-tof runs
+===============================================================================
+
+Every run that decided something is listed here, with a record of its own.
+Slack is setup slack on `clk` at the slow corner (slow_1p08V_125C, 5% derate,
+260 ps uncertainty) unless the note says otherwise. Cell area is the standard
+cell area without macros and pads.
+
+1 Run table
+===============================================================================
+
+The table lists the runs in order.
+
+=====  ==========  =======  ============  =======  ======  ======  ========  =====  ==========  ==========================================
+run    date        commit   stage         WNS ns   TNS ns  hold    overflow  DRC    area um2    note
+=====  ==========  =======  ============  =======  ======  ======  ========  =====  ==========  ==========================================
+001    2026-12-20  ce9329a  synthesis     n/a      n/a     n/a     n/a       n/a    515,798     DATA_WIDTH 14, 15 and 16 compared; 14 set
+002    2026-12-20  f3a8227  placement     +0.554   0.000   n/a     n/a       n/a    537,560     first placement at DATA_WIDTH 14, ideal
+                                                                                                clocks
+=====  ==========  =======  ============  =======  ======  ======  ========  =====  ==========  ==========================================
