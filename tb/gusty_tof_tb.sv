@@ -56,9 +56,9 @@ module gusty_tof_tb;
   logic        hclk      = 1'b0;
   logic        scan_clk  = 1'b0;
   logic        smp_clk   = 1'b0;
-  logic        rst_n     = 1'b0;
-  logic        hrst_n    = 1'b0;
-  logic        smp_rst_n = 1'b0;
+  logic        rst_n     = 1'b1;
+  logic        hrst_n    = 1'b1;
+  logic        smp_rst_n = 1'b1;
   logic        test_mode = 1'b0;
   logic        scan_en   = 1'b0;
   logic [7:0]  hout_data;
@@ -793,7 +793,10 @@ module gusty_tof_tb;
   // ==========================================================================
   // Run start and end
   // ==========================================================================
+  // The resets fall at 1 ns rather than start low, because a flop behind a
+  // closed clock gate would otherwise never see its asynchronous reset.
   task automatic prologue();
+    #1;
     rst_n     = 1'b0;
     hrst_n    = 1'b0;
     smp_rst_n = 1'b0;
