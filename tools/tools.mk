@@ -9,3 +9,9 @@ SYNTHESIS := gatesyn tools/synth.tcl
 LAYOUT    := laypnr -exit
 
 TOOL_VERSIONS := gatesyn --version; laypnr -version
+
+# Gate-level simulation for the own checks. The scripts fill in the fields in
+# braces. Times are in ps, the precision of the bench.
+GATE_SIM          := poppy sim -f {files} --top {top} --timescale 1ns/1ps -nospecify --threads 1 --seed {seed}
+GATE_SIM_RANDOM   := -initreg random:{seed}
+GATE_SIM_ACTIVITY := --activity {saif} --activity-scope {scope} --activity-from {from_ps} -timeout {to_ps}
