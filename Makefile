@@ -11,7 +11,8 @@ SHELL       := /bin/bash
 DATA_WIDTH    ?= 14
 THREADS       ?= 4
 BUILD         ?= build
-SCAN_SWAP_TCL ?=
+SCAN_SWAP_TCL ?= flow/scan_swap.tcl
+SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
 OPENROAD      ?= openroad
 
 SYNTH_DIR  := $(BUILD)/synth
@@ -63,7 +64,8 @@ $(SYNTH_DIR)/gusty_tof.v: $(SYNTH_DIR)/inputs.sha256
 # Layout
 # ----------------------------------------------------------------------------
 
-LAYOUT_ENV  = SDC_FILE=$(FLOW_SDC) NUM_THREADS=$(THREADS) REPORT_DIR=$(REPORT_DIR) SCAN_SWAP_TCL=$(SCAN_SWAP_TCL)
+LAYOUT_ENV  = SDC_FILE=$(FLOW_SDC) NUM_THREADS=$(THREADS) REPORT_DIR=$(REPORT_DIR) SCAN_SWAP_TCL=$(SCAN_SWAP_TCL) \
+              SCAN_STITCH_TCL=$(SCAN_STITCH_TCL)
 LAYOUT_DEPS = flow/setup.tcl $(SDC_FILES)
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -78,8 +80,8 @@ $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha256
 
 place: $(LAYOUT_DIR)/2_3_place_detail.odb
 
-$(LAYOUT_DIR)/2_1_place_global.sha256: $(LAYOUT_DIR)/1_floorplan.odb flow/place_global.tcl $(LAYOUT_DEPS) FORCE
-	$(call stamp)
+$(LAYOUT_DIR)/2_1_place_global.sha256: $(LAYOUT_DIR)/1_floorplan.odb flow/place_global.tcl $(SCAN_STITCH_TCL) $(LAYOUT_DEPS) FORCE
+	$(call stamp,SCAN_STITCH_TCL=$(SCAN_STITCH_TCL))
 
 $(LAYOUT_DIR)/2_1_place_global.odb: $(LAYOUT_DIR)/2_1_place_global.sha256
 	$(call run,$(LAYOUT_ENV) LAYOUT_IN=$(LAYOUT_DIR)/1_floorplan.odb LAYOUT_OUT=$(basename $@) \
@@ -115,8 +117,18 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.odb flow/picture.tcl
 	  $(OPENROAD) -no_init -exit flow/picture.tcl,picture,$(LAYOUT_DIR)/$*.png.log)
 	@test -s $@ || { echo "no picture written"; exit 1; }
 
+# The chains are traced and shifted on the routed layout once it exists, else
+# on the placed one
+SCAN_SHIFT_DEF ?= $(firstword $(wildcard $(BUILD)/final/gusty_tof.def) $(LAYOUT_DIR)/2_3_place_detail.def)
+
+.PHONY: scan-shift
+scan-shift: $(LAYOUT_DIR)/2_3_place_detail.odb
+	OPENROAD=$(OPENROAD) python3 scripts/scan_shift.py --def $(SCAN_SHIFT_DEF) \
+	  --chains $(REPORT_DIR)/scan_chains.txt --out $(BUILD)/scan_shift --simulator "$(GATE_SIM)"
+
 versions:
 	@$(TOOL_VERSIONS)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(REPORT_DIR)
+

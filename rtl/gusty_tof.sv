@@ -215,7 +215,17 @@ module gusty_tof #(
     .scan_out   (scan_out)
   );
 
-  // Scan outputs share the host output data pins
-  assign hout_data_pad = test_mode_pad ? scan_out : core_hout_data;
+  // Scan outputs share the host output data pins. Each select is a kept kit
+  // mux, since scan_out is tied low until the chains are stitched and
+  // synthesis would otherwise fold the mux into a gate on test_mode.
+  for (genvar index = 0; index < 8; index++) begin : g_scan_out
+    (* keep, dont_touch = "true" *)
+    sg13g2_mux2_2 u_mux (
+      .A0 (core_hout_data[index]),
+      .A1 (scan_out[index]),
+      .S  (test_mode_pad),
+      .X  (hout_data_pad[index])
+    );
+  end
 
 endmodule

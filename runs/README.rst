@@ -18,4 +18,7 @@ run    date        commit   stage         WNS ns   TNS ns  hold    overflow  DRC
 001    2026-12-20  ce9329a  synthesis     n/a      n/a     n/a     n/a       n/a    515,798     DATA_WIDTH 14, 15 and 16 compared; 14 set
 002    2026-12-20  f3a8227  placement     +0.554   0.000   n/a     n/a       n/a    537,560     first placement at DATA_WIDTH 14, ideal
                                                                                                 clocks
+003    2026-12-20  1038a52  placement     +0.631   0.000   n/a     0.099     n/a    613,773     scan in 8 chains of 580 and 581 flops,
+                                                                                                shift simulation passes, +0.987 on the
+                                                                                                same netlist without scan
 =====  ==========  =======  ============  =======  ======  ======  ========  =====  ==========  ==========================================

@@ -11,6 +11,14 @@ synth = "build/synth/gusty_tof.v"
 def   = "build/final/gusty_tof.def"
 gds   = "build/final/gusty_tof.gds"
 
+# The pad cells and bond pads have views of their own beside the kit's
+# technology and standard cell LEF.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
@@ -80,7 +88,7 @@ input_ns = [2.0, 10.0]
 # Output pads facing the board
 
 [[timing.macro_pin]]
-name   = ["u_pad_hout_valid/pad", "u_pad_hin_ready/pad", "g_pad_hout_data*/pad"]
+name   = ["u_pad_hout_valid/pad", "u_pad_hin_ready/pad", "u_pad_hout_data*/pad"]
 reason = "each sg13g2_IOPadOut16mA drives the 10 pF board load of the specification; its delay tables reach 15 pF, while its Liberty max_capacitance is 2.10 pF at the slow corner, 4.21 pF typical and 6.50 pF fast"
 
 # Crossings
@@ -118,3 +126,20 @@ reason = "Gray-coded FIFO pointers, one bit changing at a time, into sync_2ff of
 scheme = "qualified"
 from   = ["u_core.u_sample_fifo.storage*", "u_core.u_in_fifo.storage*", "u_core.u_out_fifo.storage*"]
 reason = "FIFO words are written before the Gray write pointer that covers them moves, and read only once that pointer has passed the read side's synchronizer"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# With test_mode and scan_en low every scan flop takes its functional input
+# and the scan-out muxes pass the host output data, so the netlist is compared
+# with the RTL in functional mode.
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+stage  = "layout"
+reason = "scan flops, lockup latches and the eight chains are added in layout after synthesis, and in test mode the chain ends reach hout_data through the scan-out muxes"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the next, open while the clock of the flop ahead of them is low"
