@@ -118,7 +118,8 @@ type   name       length  payload
 Every command packet is answered by exactly one packet, in the order the
 commands arrived: a READ by READ_DATA or STATUS BAD, every other command by a
 STATUS packet. A BIST command that is accepted is answered by STATUS BIST_DONE
-when the test ends, and no other answer. Packets that report events (RESULT,
+when the test ends, and no other answer. Commands that arrive while BIST runs
+wait, and are answered after BIST_DONE. Packets that report events (RESULT,
 OVERRUN, ABORTED, RESET) are placed between answers at packet boundaries, and
 their order against the answer to a command that arrives at the same time is
 free.
@@ -130,8 +131,8 @@ code   name         meaning, and the detail byte
 =====  ===========  ============================================================
 0x00   ACK          the command was carried out; detail is its type
 0x01   RESET        first packet after a core reset; detail 0
-0x02   BUSY         refused because an exchange or BIST is running; detail is
-                    the refused type
+0x02   BUSY         refused because an exchange is running; detail is the
+                    refused type
 0x03   NO_TWIDDLE   START refused because the twiddle table is not valid;
                     detail 0x04
 0x04   BAD          unknown type, wrong length, unknown or read-only register
@@ -204,7 +205,7 @@ address  name          type  reset        content
 =======  ============  ====  ===========  ======================================
 
 Bits not named read as 0, and writing them has no effect. A WRITE to EXCH_CFG
-while an exchange or BIST runs is refused with BUSY. A WRITE to any other
+while an exchange runs is refused with BUSY. A WRITE to any other
 address is BAD. FREQ_EST and TIME_EST are loaded by every peak run. A READ
 that arrives in the same cycle as such a load returns either the old or the
 new value, never a mix.
@@ -278,8 +279,9 @@ The outcome where two requests meet on one resource is given in the table.
 case                                        outcome
 ==========================================  ====================================
 WRITE EXCH_CFG, TWIDDLE, START or BIST      refused with BUSY, nothing changes
-while an exchange (its peak run and RESULT
-included) or BIST runs
+while an exchange runs, its peak run and
+RESULT included
+any command while BIST runs                 answered after BIST_DONE
 START while the twiddle table is not valid  refused with NO_TWIDDLE
 READ of FREQ_EST or TIME_EST in the cycle   old or new value (order free)
 of a peak run's load
@@ -317,11 +319,15 @@ A host link reset (`hrst_n`) aborts the packet in progress in both directions
 and discards every packet queued for output, RESULT packets included. The host
 must restart its own framing whenever it asserts `hrst_n`: the first byte
 each way after it is a type byte. Exchanges continue, and a command cut by
-the reset gets no answer.
+the reset gets no answer. A BIST that is running when `hrst_n` is asserted
+completes and sets STATUS bit 4 or 5, but its BIST_DONE packet is not sent.
 
 A sample domain reset (`smp_rst_n`) sets the counter to 0 and drops samples
 while it is held. An exchange that is armed or capturing ends with STATUS
-ABORTED. One whose capture has ended finishes and sends its RESULT.
+ABORTED, sent once the symbols already captured have left the datapath. One
+whose capture has ended finishes and sends its RESULT. A START accepted while
+the sample domain is in reset arms the exchange, which waits for a trigger
+after the reset ends.
 
 After each reset ends, the first transfer is taken as follows. On the host
 input link, a byte offered from the first `hclk` cycle on is taken once
