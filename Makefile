@@ -132,3 +132,49 @@ versions:
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(REPORT_DIR)
 
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# Checks of targets that the sign-off command does not measure. They read the
+# routed layout once it exists, else the placed one, whose figures are then
+# marked as estimates.
+CHECK_DEF     ?= $(firstword $(wildcard $(BUILD)/final/gusty_tof.def) $(LAYOUT_DIR)/2_3_place_detail.def)
+CHECK_SPEF    ?=
+CHECK_NETLIST ?= $(SYNTH_DIR)/gusty_tof.v
+CHECK_DIR     := $(BUILD)/checks
+
+.PHONY: own-checks gated-share xprop-check port-skew power-report ir-map own-checks-inputs
+
+# Every check runs, and the target fails if any of them failed
+own-checks:
+	@status=0; for check in gated-share xprop-check port-skew power-report ir-map; do \
+	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+gated-share: $(CHECK_NETLIST)
+	python3 scripts/gated_share.py $(CHECK_NETLIST) --report $(REPORT_DIR)/gated_share.txt
+
+xprop-check: $(CHECK_NETLIST)
+	python3 scripts/xprop_check.py --netlist $(CHECK_NETLIST) --rtl --work $(CHECK_DIR)/xprop \
+	  --simulator "$(GATE_SIM)" --report $(REPORT_DIR)/xprop.txt
+
+port-skew:
+	@mkdir -p $(REPORT_DIR)
+	SKEW_DEF=$(CHECK_DEF) SKEW_SPEF="$(CHECK_SPEF)" SKEW_REPORT=$(REPORT_DIR)/port_skew.txt \
+	  $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/port_skew.tcl
+
+power-report:
+	python3 scripts/power_report.py --def $(CHECK_DEF) --spef "$(CHECK_SPEF)" --work $(CHECK_DIR)/power \
+	  --report $(REPORT_DIR)/power.txt --jobs $(THREADS) --openroad "$(OPENROAD)" \
+	  --simulator "$(GATE_SIM)" --random-start "$(GATE_SIM_RANDOM)" --activity "$(GATE_SIM_ACTIVITY)"
+
+ir-map:
+	@mkdir -p $(REPORT_DIR)
+	IR_DEF=$(CHECK_DEF) IR_SPEF="$(CHECK_SPEF)" IR_SAIF=$(CHECK_DIR)/power/full.pin.saif IR_OUT=$(REPORT_DIR) \
+	  IR_LIMITS=signoff/gusty_tof.limits.toml QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/ir_map.tcl
+
+# Each check must reject a missing or bad input
+own-checks-inputs:
+	WORK=$(CHECK_DIR)/bad_inputs SIMULATOR="$(GATE_SIM)" OPENROAD="$(OPENROAD)" bash tests/ownchecks/bad_inputs.sh
+

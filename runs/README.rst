@@ -21,4 +21,7 @@ run    date        commit   stage         WNS ns   TNS ns  hold    overflow  DRC
 003    2026-12-20  1038a52  placement     +0.631   0.000   n/a     0.099     n/a    613,773     scan in 8 chains of 580 and 581 flops,
                                                                                                 shift simulation passes, +0.987 on the
                                                                                                 same netlist without scan
+004    2026-12-20  fdbf2c0  own checks    n/a      n/a     n/a     n/a       n/a    n/a         routed layout of 17:10, idle 11.3% and
+                                                                                                IR 0.35% met, partial 47.1% and DR-11
+                                                                                                offsets 4.78% fail, hout_data unknown
 =====  ==========  =======  ============  =======  ======  ======  ========  =====  ==========  ==========================================
