@@ -44,6 +44,8 @@ CASES = {
                     trigger=40, tau=2.0, freq=0.1, amplitude=1000, sigma=200, seed=107),
     "reset": dict(half=RATE_13, pairs=1, continuous=False, delay=8, stop=False,
                   trigger=40, tau=-2.3, freq=-0.1, amplitude=1000, sigma=200, seed=108),
+    "rotation": dict(half=RATE_13, pairs=1, continuous=True, delay=64, stop=True,
+                     trigger=40, tau=-2.7, freq=0.31, amplitude=1000, sigma=200, seed=269),
 }
 
 

@@ -42,6 +42,8 @@ module gusty_tof_tb;
   localparam real         HCLK_PERIOD    = 20.0;
   localparam real         READY_CYCLES   = 6.0;
   localparam int          MAX_LINES      = 65536;
+  localparam int          BIST_CYCLES    = 10 * 512;
+  localparam logic [31:0] CONTINUOUS     = 32'h0000_0010;
 
   typedef struct packed {
     logic [7:0]   kind;
@@ -210,6 +212,19 @@ module gusty_tof_tb;
     return int'(payload[31:0]) + 2 + delay_of(cfg(0));
   endfunction
 
+  // line of the given trigger in samples.hex, counting from 0
+  function automatic int trigger_line(input int index);
+    int count;
+    count = 0;
+    for (int line = 1; line < case_lines; line++)
+      if (samples[line][24] && !samples[line - 1][24]) begin
+        if (count == index)
+          return line;
+        count++;
+      end
+    return -1;
+  endfunction
+
   // ==========================================================================
   // Sample port
   // ==========================================================================
@@ -287,6 +302,7 @@ module gusty_tof_tb;
   bit           in_bad;
   int           in_length;
   int           in_count;
+  real          in_end_time = 0.0;
   int           out_state = 0;
   int           out_count;
   packet_t      out_packet;
@@ -443,13 +459,17 @@ module gusty_tof_tb;
         in_length = value;
         in_count  = 2;
         in_state  = value == 0 ? 0 : 2;
+        if (value == 0)
+          in_end_time = $realtime;
       end
       default: begin
         if (first)
           fatal($sformatf("host packet of type %02h cut after %0d bytes", in_kind, in_count));
         in_count++;
-        if (in_count == in_length + 2)
-          in_state = 0;
+        if (in_count == in_length + 2) begin
+          in_state    = 0;
+          in_end_time = $realtime;
+        end
       end
     endcase
   endtask
@@ -703,16 +723,20 @@ module gusty_tof_tb;
   // ==========================================================================
   // Twiddle load
   // ==========================================================================
+  task automatic twiddle_packet(input int index, input int count);
+    packet_begin(TYPE_TWIDDLE);
+    packet_byte(8'(index));
+    for (int j = 0; j < count; j++)
+      packet_word(twiddle[index + j][31:0]);
+    command(CODE_ACK, TYPE_TWIDDLE, $sformatf("TWIDDLE from entry %0d", index));
+  endtask
+
   // Packets of uneven sizes, the first of one entry and two of the most.
   task automatic load_twiddles();
     int sizes[6] = '{1, 63, 50, 63, 40, 39};
     int index = 0;
     foreach (sizes[k]) begin
-      packet_begin(TYPE_TWIDDLE);
-      packet_byte(8'(index));
-      for (int j = 0; j < sizes[k]; j++)
-        packet_word(twiddle[index + j][31:0]);
-      command(CODE_ACK, TYPE_TWIDDLE, $sformatf("TWIDDLE from entry %0d", index));
+      twiddle_packet(index, sizes[k]);
       index += sizes[k];
       if (k == 1)
         expect_register(REG_STATUS, 32'(index) << 8, 32'h0001_FF01, "load pointer after two TWIDDLE packets");
@@ -723,13 +747,15 @@ module gusty_tof_tb;
   // ==========================================================================
   // Exchanges
   // ==========================================================================
-  real case_timeout = 0.0;
+  real          case_timeout = 0.0;
+  logic [191:0] received [0:15];
 
   task automatic compare_result(input packet_t packet, input int index);
     logic [191:0] want;
     logic [191:0] got;
     want = expected_payload(index);
     got  = packet.payload;
+    received[index] = got;
     if (packet.kind != TYPE_RESULT) begin
       error($sformatf("%s: expected RESULT %0d, got %s", case_name, index + 1, describe(packet)));
       return;
@@ -746,20 +772,23 @@ module gusty_tof_tb;
   endtask
 
   // Sets the rate, writes EXCH_CFG and starts the exchange, before the first
-  // sample or after the number of samples that the case gives.
-  task automatic case_start(input string name);
+  // sample or after the number of samples that the case gives. A run may set
+  // more EXCH_CFG bits or send START after another number of samples.
+  task automatic case_start(input string name, input logic [31:0] cfg_set = '0, input int start_line = -1);
     int ack_line;
     load_case(name);
+    if (start_line < 0)
+      start_line = cfg(4);
     sample_reset();
     smp_half     = real'(cfg(2)) / 1000.0;
     case_timeout = 2.0 * smp_half * real'(case_lines) + 300000.0;
     repeat (4) @(posedge smp_clk);
-    write_register(REG_EXCH_CFG, cfg(0), CODE_ACK, {name, ": WRITE EXCH_CFG"});
-    if (cfg(4) == 0)
+    write_register(REG_EXCH_CFG, cfg(0) | cfg_set, CODE_ACK, {name, ": WRITE EXCH_CFG"});
+    if (start_line == 0)
       simple_command(TYPE_START, CODE_ACK, TYPE_START, {name, ": START"});
     sample_release();
-    if (cfg(4) != 0) begin
-      wait_line(cfg(4));
+    if (start_line != 0) begin
+      wait_line(start_line);
       simple_command(TYPE_START, CODE_ACK, TYPE_START, {name, ": START"});
       ack_line = smp_line;
       if (case_results > 0 && ack_line + 8 > capture_line(0) - delay_of(cfg(0)))
@@ -844,6 +873,12 @@ module gusty_tof_tb;
     exchange   = 2 / symbols;
     watch_line = capture_line(exchange) + (2 % symbols + 1) * 1024 - 1;
     run_case(name);
+
+    // each continuous exchange reports its own trigger
+    for (int r = 0; r < case_results; r++)
+      if (int'(received[r][31:0]) != trigger_line(r) - 2)
+        error($sformatf("%s: RESULT %0d has TRIG %0d, its trigger is at line %0d", name, r + 1,
+                        received[r][31:0], trigger_line(r)));
 
     read_register(REG_SYMBOL_CYCLES, cycles);
     $display("FIGURE symbol_cycles %0d", cycles);
@@ -965,8 +1000,13 @@ module gusty_tof_tb;
     case_finish();
   endtask
 
-  // smp_rst_n alone during a capture, then a fresh exchange
+  // smp_rst_n alone during a capture, then in continuous exchanges whose
+  // capture has ended, each started right after the previous one ended
   task automatic test_reset_sample();
+    int      after[4] = '{3, 8, 14, 21};
+    int      last_line;
+    packet_t first;
+    packet_t second;
     case_start("reset");
     wait_line(capture_line(0) + 300);
     @(negedge smp_clk);
@@ -975,19 +1015,80 @@ module gusty_tof_tb;
     expect_event(CODE_ABORTED, "reset_sample: exchange in capture");
     expect_register(REG_STATUS, TWIDDLES_FULL, 32'h0001_FF0E, "reset_sample: STATUS after ABORTED");
     expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "reset_sample: host link during the reset");
-    run_case("reset");
+
+    // The next exchange is armed when smp_rst_n falls, so it ends with
+    // ABORTED, while the ended capture still gives its RESULT.
+    foreach (after[t]) begin
+      case_start("reset", CONTINUOUS);
+      last_line = capture_line(0) + 2 * pairs_of(cfg(0)) * 1024 - 1;
+      wait_line(last_line + 1 + after[t]);
+      sample_reset();
+      wait_event(first, case_timeout);
+      wait_event(second, case_timeout);
+      if (first.kind == TYPE_RESULT) begin
+        compare_result(first, 0);
+        check_status(second, CODE_ABORTED, 8'h00, "reset_sample: armed exchange");
+      end
+      else begin
+        check_status(first, CODE_ABORTED, 8'h00, "reset_sample: armed exchange");
+        compare_result(second, 0);
+      end
+      expect_register(REG_STATUS, TWIDDLES_FULL, 32'h0001_FF0E, "reset_sample: STATUS after the RESULT");
+    end
   endtask
 
-  // BIST clears the twiddles, and is refused while an exchange is processed
-  task automatic test_bist();
+  // the offset case, then smp_rst_n in the peak run that follows its first
+  // pair, after which the estimates must hold
+  task automatic test_offset();
+    logic [31:0] cycles;
+    logic [31:0] freq_first;
+    logic [31:0] time_first;
+    logic [31:0] freq_later;
+    logic [31:0] time_later;
+    run_case("offset");
+    read_register(REG_SYMBOL_CYCLES, cycles);
+
+    case_start("offset");
+    wait_line(capture_line(0) + 2048);
+    #(real'(cycles) * clk_period + 1000.0);
+    sample_reset();
+    expect_event(CODE_ABORTED, "offset: exchange in capture");
+    read_register(REG_FREQ_EST, freq_first);
+    read_register(REG_TIME_EST, time_first);
+    #20000;
+    read_register(REG_FREQ_EST, freq_later);
+    read_register(REG_TIME_EST, time_later);
+    $display("offset: estimates after ABORTED: FREQ_EST %0d TIME_EST %0d", $signed(freq_first),
+             $signed(time_first));
+    if (freq_later != freq_first || time_later != time_first)
+      error($sformatf("offset: estimates changed after ABORTED, from %08h %08h to %08h %08h",
+                      freq_first, time_first, freq_later, time_later));
+    expect_register(REG_STATUS, TWIDDLES_FULL, 32'h0001_FF0E, "offset: STATUS after ABORTED");
+  endtask
+
+  // BIST_DONE with a pass, after at least the 10 x 512 accesses of March C-
+  task automatic run_bist(input string what);
     packet_t answer;
-    int      last_line;
-    expect_register(REG_STATUS, TWIDDLES_FULL, 32'h0001_FF3F, "bist: STATUS before BIST");
+    real     cycles;
     packet_begin(TYPE_BIST);
     send();
     wait_answer(answer, 800000.0);
-    check_status(answer, CODE_BIST_DONE, 8'h00, "bist: BIST");
+    check_status(answer, CODE_BIST_DONE, 8'h00, what);
+    cycles = ($realtime - in_end_time) / clk_period;
+    $display("%s: BIST_DONE %0.0f core cycles after the command", what, cycles);
+    if (cycles < real'(BIST_CYCLES))
+      error($sformatf("%s: BIST_DONE after %0.0f core cycles, fewer than %0d", what, cycles, BIST_CYCLES));
+  endtask
+
+  // BIST twice, which clears the twiddles, and BIST refused while an exchange
+  // is processed
+  task automatic test_bist();
+    int last_line;
+    expect_register(REG_STATUS, TWIDDLES_FULL, 32'h0001_FF3F, "bist: STATUS before BIST");
+    run_bist("bist: first BIST");
     expect_register(REG_STATUS, 32'h10, 32'h0000_003F, "bist: STATUS after BIST");
+    run_bist("bist: second BIST");
+    expect_register(REG_STATUS, 32'h10, 32'h0001_FF3F, "bist: STATUS after the second BIST");
     load_case("bist");
     write_register(REG_EXCH_CFG, cfg(0), CODE_ACK, "bist: WRITE EXCH_CFG");
     simple_command(TYPE_START, CODE_NO_TWIDDLE, TYPE_START, "bist: START after BIST");
@@ -1001,14 +1102,22 @@ module gusty_tof_tb;
     case_finish();
   endtask
 
-  // a packet while idle, then a trigger before START that must be ignored
+  // a packet while idle, then a trigger before START that must be ignored,
+  // then the same stream with START much nearer the trigger
   task automatic test_trigger();
+    logic [191:0] first;
     #30000;
     expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "trigger: READ while idle");
     load_case("trigger");
     if (int'(expected_payload(0)) + 2 < cfg(4))
       fatal("trigger case: the expected TRIG is not after START");
     run_case("trigger");
+    first = received[0];
+
+    case_start("trigger", '0, capture_line(0) - delay_of(cfg(0)) - 40);
+    case_finish();
+    if (received[0] !== first)
+      error("trigger: RESULT after a later START differs from the first");
   endtask
 
   // overrun at 25 MS/s, then a normal exchange
@@ -1092,6 +1201,14 @@ module gusty_tof_tb;
     command(CODE_BAD, TYPE_TWIDDLE, "TWIDDLE past entry 255");
     expect_register(REG_STATUS, TWIDDLES_FULL, 32'hFFFF_FFFF, "STATUS after bad commands");
 
+    // reload over a full table, which entry 0 restarts
+    twiddle_packet(0, 20);
+    expect_register(REG_STATUS, 32'd20 << 8, 32'h0001_FF01, "STATUS after a reload from entry 0");
+    simple_command(TYPE_START, CODE_NO_TWIDDLE, TYPE_START, "START during a reload");
+    for (int index = 20; index < 256; index += 59)
+      twiddle_packet(index, index + 59 > 256 ? 256 - index : 59);
+    expect_register(REG_STATUS, TWIDDLES_FULL, 32'hFFFF_FFFF, "STATUS after the reload");
+
     // zero pairs, unnamed bits and an idle STOP
     write_register(REG_EXCH_CFG, 32'h0000_0000, CODE_ACK, "WRITE EXCH_CFG with zero pairs");
     simple_command(TYPE_START, CODE_BAD, TYPE_START, "START with zero pairs");
@@ -1140,9 +1257,11 @@ module gusty_tof_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", cases_path));
     case (test_name)
-      "workload": watchdog_ns = 1500000.0;
-      "partial":  watchdog_ns = 2000000.0;
-      default:    watchdog_ns = 1000000.0;
+      "workload",
+      "offset",
+      "reset_sample": watchdog_ns = 1500000.0;
+      "partial":      watchdog_ns = 2000000.0;
+      default:        watchdog_ns = 1000000.0;
     endcase
     $display("run %s, clk period %0.3f ns, cases from %s", test_name, clk_period, cases_path);
     prologue();
@@ -1154,11 +1273,14 @@ module gusty_tof_tb;
       "reset_host":   test_reset_host();
       "reset_sample": test_reset_sample();
       "bist":         test_bist();
-      "clipped":      run_case("clipped");
+      "clipped": begin
+        run_case("clipped");
+        run_case("rotation");
+      end
       "trigger":      test_trigger();
       "overrun":      test_overrun();
       "refused":      test_refused();
-      "offset":       run_case("offset");
+      "offset":       test_offset();
       default:        fatal($sformatf("unknown run '%s'", test_name));
     endcase
     finish_pass();
