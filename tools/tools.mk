@@ -15,3 +15,7 @@ TOOL_VERSIONS := gatesyn --version; laypnr -version
 GATE_SIM          := poppy sim -f {files} --top {top} --timescale 1ns/1ps -nospecify --threads 1 --seed {seed}
 GATE_SIM_RANDOM   := -initreg random:{seed}
 GATE_SIM_ACTIVITY := --activity {saif} --activity-scope {scope} --activity-from {from_ps} -timeout {to_ps}
+
+# Equivalence of a layout netlist with the RTL, set by the environment that
+# the Makefile's ci-equivalence step gives
+EQUIVALENCE := bash tools/equiv.sh

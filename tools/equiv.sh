@@ -1,0 +1,120 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# equiv.sh   eqcheck proof of a layout netlist against the RTL
+# ----------------------------------------------------------------------------
+
+set -euo pipefail
+
+for name in EQUIV_DIR EQUIV_NETLIST EQUIV_SYNTH_NETLIST EQUIV_SOURCES EQUIV_SDC DATA_WIDTH; do
+  if [ -z "${!name:-}" ]; then
+    echo "equivalence: $name is not set" >&2
+    exit 2
+  fi
+done
+if [ ! -s "$EQUIV_NETLIST" ]; then
+  echo "equivalence: no netlist at $EQUIV_NETLIST" >&2
+  exit 2
+fi
+
+threads=${EQUIV_THREADS:-4}
+budget=${EQUIV_BUDGET_S:-900}
+
+# eqcheck refuses a path through a symbolic link and inputs in its working
+# folder, so it runs in the real folder with its inputs in in/
+work=$(readlink -f "$EQUIV_DIR")
+rm -rf "$work"
+mkdir -p "$work/in"
+
+platform=$FLOW_HOME/platforms/ihp-sg13g2/lib
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+pads=$platform/sg13g2_io_slow_1p08V_3p0V_125C.lib
+libraries=(
+  "$platform/sg13g2_stdcell_slow_1p08V_125C.lib"
+  "$pads"
+  "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib"
+  "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"
+  "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
+)
+library_options=()
+for library in "${libraries[@]}"; do
+  library_options+=(--lib "$library")
+done
+
+# ----------------------------------------------------------------------------
+# Stages and reference
+# ----------------------------------------------------------------------------
+
+# Without the stages as hints the proof was still open after 20 minutes.
+# The synthesis that writes them must give the flow's netlist byte for byte,
+# or they guide the search through another design.
+mkdir -p "$work/synth"
+SYNTH_DIR=$work/synth SYNTH_THREADS=$threads DATA_WIDTH=$DATA_WIDTH \
+  SYNTH_SOURCES="$EQUIV_SOURCES" SYNTH_SDC=$EQUIV_SDC EQUIV_STAGES=$work/in/stages \
+  gatesyn tools/equiv_synth.tcl > "$work/synth.log" 2>&1 \
+  || { tail -n 20 "$work/synth.log"; exit 2; }
+if ! cmp -s "$work/synth/gusty_tof.v" "$EQUIV_SYNTH_NETLIST"; then
+  echo "equivalence: the stages come from another netlist than $EQUIV_SYNTH_NETLIST" >&2
+  exit 2
+fi
+
+gatesyn ref --top gusty_tof -G "DATA_WIDTH=$DATA_WIDTH" "${library_options[@]}" \
+  -o "$work/in/ref.v" --findings "$work/findings.txt" $EQUIV_SOURCES > "$work/ref.log" 2>&1 \
+  || { tail -n 20 "$work/ref.log"; exit 2; }
+
+cp "$EQUIV_NETLIST" "$work/in/net.v"
+
+# eqcheck takes a cell marked as a pad for a box and leaves its output free,
+# so a constant on a pin would stop at the pad. The pads are read from a
+# copy of their Liberty without these marks, which gives them their logic.
+grep -v -E '^\s*(pad_cell|is_pad)\s*:\s*true\s*;' "$pads" > "$work/in/pads_logic.lib"
+job_libraries=("${libraries[@]/#$pads/$work/in/pads_logic.lib}")
+
+# ----------------------------------------------------------------------------
+# Job
+# ----------------------------------------------------------------------------
+
+# The RTL leaves some values open (x), which synthesis may fill as it likes
+golden_x=free
+if grep -q -E '^(x|undriven|full_case|parallel_case) ' "$work/findings.txt"; then
+  golden_x=dont_care
+fi
+
+# Stitched chains reach the host output pins only in test mode, where the
+# RTL drives zeros, so test mode is held off once scan flops are in
+constants="scan_en: 0"
+if grep -q -E '^ *sg13g2_sdf' "$work/in/net.v"; then
+  constants="scan_en: 0, test_mode: 0"
+fi
+
+quoted=$(printf "'%s', " "${job_libraries[@]}")
+
+cat > "$work/job.yaml" <<EOF
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: 'gusty_tof'
+verilog_design2_top: 'gusty_tof'
+liberty_files: [${quoted%, }]
+mode: replace
+golden_x: $golden_x
+coarse_cells: true
+clock: ['clk', 'hclk', 'smp_clk', 'scan_clk']
+control_rule: off
+constants: {$constants}
+hints: ['in/stages']
+threads: $threads
+budget_wall_s: $budget
+report_json: report.json
+log_file: eqcheck.log
+EOF
+
+# ----------------------------------------------------------------------------
+# Proof
+# ----------------------------------------------------------------------------
+
+# Only exit 0 is a proof: 1 is a difference, 2 no answer, 3 to 5 a refusal
+cd "$work"
+status=0
+eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
+grep -h -m 1 -o 'Verdict: .*' eqcheck.out || tail -n 20 eqcheck.out
+exit "$status"
