@@ -178,3 +178,59 @@ ir-map:
 own-checks-inputs:
 	WORK=$(CHECK_DIR)/bad_inputs SIMULATOR="$(GATE_SIM)" OPENROAD="$(OPENROAD)" bash tests/ownchecks/bad_inputs.sh
 
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The steps run in order as targets of their own, and the first failure ends
+# the run. The layout is built in a folder of its own, through global
+# placement only.
+CI_BUILD   ?= build/ci
+CI_THREADS ?= 4
+CI_JOBS    ?= 8
+CI_LAYOUT  := $(CI_BUILD)/layout/2_1_place_global
+CI_STEPS   := model bench flow equivalence early floorplan
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+ci:
+	@passed=0; failed=0; start=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  begin=$$(date +%s); \
+	  echo "---- ci-$$step"; \
+	  if $(MAKE) --no-print-directory ci-$$step; then \
+	    passed=$$((passed + 1)); result=passed; \
+	  else \
+	    failed=1; result=FAILED; \
+	  fi; \
+	  echo "---- ci-$$step $$result in $$(($$(date +%s) - begin)) s"; \
+	  [ $$failed -eq 0 ] || break; \
+	done; \
+	echo "ci took $$(($$(date +%s) - start)) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-model:
+	python3 -m pytest -q model/
+
+ci-bench:
+	signoff run signoff/gusty_tof.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out build/signoff/ci
+
+# The placed layout is held to its constraints, macros and supplies, and its
+# netlist is written for the equivalence step
+ci-flow:
+	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) THREADS=$(CI_THREADS) $(CI_LAYOUT).odb
+	@rm -f $(CI_LAYOUT).v
+	LAYOUT_IN=$(CI_LAYOUT).odb SDC_FILE=$(FLOW_SDC) NUM_THREADS=$(CI_THREADS) REPORT_DIR=$(CI_BUILD)/reports \
+	  PLACED_NETLIST=$(CI_LAYOUT).v $(LAYOUT) scripts/check_placed.tcl 2>&1 | grep -E "^(PASS|FAIL)|passed"
+
+ci-equivalence:
+	EQUIV_DIR=$(CI_BUILD)/equiv EQUIV_NETLIST=$(CI_LAYOUT).v EQUIV_SYNTH_NETLIST=$(CI_BUILD)/synth/gusty_tof.v \
+	  EQUIV_SOURCES="$(RTL_FILES)" EQUIV_SDC=$(FLOW_SDC) DATA_WIDTH=$(DATA_WIDTH) EQUIV_THREADS=$(CI_THREADS) \
+	  $(EQUIVALENCE)
+
+ci-early:
+	signoff run signoff/gusty_tof.toml --early $(CI_LAYOUT).def -j $(CI_JOBS) --out build/signoff/ci_early
+
+ci-floorplan:
+	CHECK_DEF=$(CI_LAYOUT).def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl | grep -E "^(PASS|FAIL)|passed"

@@ -353,4 +353,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $report
 
+# Supplies of the lockup latches and their tie cell
+global_connect
+
 puts "scan stitch: [llength $flops] flops in $chain_count chains, $lockup_count lockup latches, [llength $first_stages] synchronizer pairs"
