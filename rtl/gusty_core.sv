@@ -39,8 +39,12 @@ module gusty_core #(
   // ==========================================================================
 
   logic core_rst_n;
+
+  // The link and sample resets are also data to the core's synchronizers
+  // verilator lint_off SYNCASYNCNET
   logic link_rst_n;
   logic sample_rst_n;
+  // verilator lint_on SYNCASYNCNET
 
   reset_sync u_rst_clk (
     .clk       (clk),

@@ -221,9 +221,13 @@ module link_if (
 
   // Buffer writes and shifts
   // A type byte always restarts the copy, which drops a copy cut short by a
-  // core reset even when the reset was too short to be seen here.
-  always_ff @(posedge hclk_gated) begin
-    if (sending && out_moved) begin
+  // core reset even when the reset was too short to be seen here. The buffer
+  // is reset because its front byte drives hout_data while nothing is offered.
+  always_ff @(posedge hclk_gated or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < BUFFER_BYTES; index++)
+        buffer[index] <= '0;
+    end else if (sending && out_moved) begin
       for (int index = 0; index < BUFFER_BYTES - 1; index++)
         buffer[index] <= buffer[index + 1];
     end else if (copy_pop) begin
@@ -251,9 +255,11 @@ module link_if (
   end
 
   // Gate enable
+  // The gate is open during reset, so that the copy state also takes its
+  // reset at a clock edge when the reset is already low at power-up.
   always_ff @(posedge hclk or negedge rst_n) begin
     if (!rst_n)
-      out_gate_en <= 1'b0;
+      out_gate_en <= 1'b1;
     else
       out_gate_en <= !r_empty || (held != '0) || sending;
   end

@@ -607,19 +607,23 @@ module seq (
   assign bist_active_next = start_bist || (bist_active && !bist_done);
   assign event_next       = result_now || end_now || (bist_active && bist_done);
 
+  // Every gate is open during reset, so that each gated unit also takes its
+  // reset at a clock edge. A simulation that starts with the reset already
+  // low sees no falling edge, and behind a closed gate the unit would keep
+  // its power-up state.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mix_drain  <= 3'd0;
-      en_mixer   <= 1'b0;
-      en_fft     <= 1'b0;
-      en_rotator <= 1'b0;
-      en_accum   <= 1'b0;
-      en_peak    <= 1'b0;
-      en_mbist   <= 1'b0;
+      en_mixer   <= 1'b1;
+      en_fft     <= 1'b1;
+      en_rotator <= 1'b1;
+      en_accum   <= 1'b1;
+      en_peak    <= 1'b1;
+      en_mbist   <= 1'b1;
       en_pkt     <= 1'b1;
-      en_bufs    <= 1'b0;
-      en_accs    <= 1'b0;
-      en_twiddle <= 1'b0;
+      en_bufs    <= 1'b1;
+      en_accs    <= 1'b1;
+      en_twiddle <= 1'b1;
       smp_on     <= 1'b0;
     end else begin
       if (take) begin
