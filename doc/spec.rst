@@ -414,7 +414,9 @@ and slow capture.
 
 Each unit sits behind its own clock_gate, a latch-based gate with a test
 enable, near its clock root. The sequencer drives the core units' enables from
-registers placed beside the gates. The `smp_port` and `link_if` gates take
+registers placed beside the gates. Every enable is high while its domain is
+in reset, so that each unit also takes its reset at a clock edge when a reset
+synchronizer powers up already low. The `smp_port` and `link_if` gates take
 their enables through a synchronizer in their own domain. The ungated flops are
 the sequencer, the synchronizers, the pad registers, the sample counter and
 trigger detector, the FIFO pointers and the host input framer. At least 90%
