@@ -42,10 +42,11 @@ DR-5   clock gates of the smp_clk and hclk  serious   enables synchronized in th
        framer
 DR-6   shifting through a reset             serious   reset_sync passes the pin in    the scan shift simulation with
        synchronizer resets the chip                   test mode; resets held in       a 0011 pattern through every
-                                                      shift                           chain (not run yet)
+                                                      shift                           chain, passing at placement
+                                                                                      (run 003)
 DR-7   with scan_en held in shift, no       serious   shift holds only test_mode and  signoff timing in shift at the
-       capture path between clock trees               the resets; scan_en is timed    fast corner (not run yet)
-       is ever timed                                  as a scan_clk input
+       capture path between clock trees               the resets; scan_en is timed    fast corner, met with +0.090 ns
+       is ever timed                                  as a scan_clk input             of hold (run 006)
 DR-8   26 south pads do not fit a 2.5 mm    serious   pads rebalanced to at most 23   the floorplan step placing all
        die                                            a side                          72 pads and the floorplan check
                                                                                       of pad sides
@@ -54,10 +55,12 @@ DR-9   a square core at 53% is narrower     serious   core at least 1,860 um wid
        the utilization definitions differ             signoff counts it               macros, and the flow through
                                                                                       global placement
 DR-10  ungated flops may exceed 10%         serious   register file behind its own    gated-flop share counted from
-                                                      gate; share counted from the    the first synthesized netlist
-                                                      first synthesis
+                                                      gate; share counted from the    the first synthesized netlist:
+                                                      first synthesis                 91.0% (run 001)
 DR-11  power windows from a symbol          minor     windows start at a symbol's     partial-load power at two
-       boundary overstate partial load                last accumulator write          window offsets (not run yet)
+       boundary overstate partial load                last accumulator write          window offsets: 4.78% apart
+                                                                                      against 2%, a listed miss
+                                                                                      (run 004)
 =====  ===================================  ========  ==============================  ===============================
 
 2 Second review
