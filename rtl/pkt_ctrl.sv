@@ -94,10 +94,10 @@ module pkt_ctrl (
   // ==========================================================================
 
   // This unit runs on a gated clock whose enable is a register of
-  // (busy | in FIFO not empty), while both byte FIFOs keep their pointers on
-  // the free-running clock. The same term is registered here, and a FIFO is
-  // only popped or pushed when it was true, because the gate is then known
-  // to pass this edge.
+  // (busy | in FIFO not empty | event due), while both byte FIFOs keep their
+  // pointers on the free-running clock. The first two terms are registered
+  // here, and a FIFO is only popped or pushed when they were true, because
+  // the gate is then known to pass this edge.
   logic clock_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -664,10 +664,13 @@ module pkt_ctrl (
   // Clock request
   // ==========================================================================
 
-  assign busy = byte_valid || frame != FRAME_TYPE || answer_valid || bist_wait
+  // Only work of this unit holds the gate open. Event pulses need no term
+  // here, because the sequencer opens the gate in the cycle of each pulse.
+  // A link reset opens it for the frame and BIST wait, which it must clear.
+  assign busy = byte_valid || answer_valid
              || reset_pending || result_pending || overrun_pending || aborted_pending
              || build_active || cmd_start || cmd_stop || cmd_bist || tw_we
-             || exch_running || bist_running;
+             || (link_rst && (frame != FRAME_TYPE || bist_wait));
 
   // --------------------------------------------------------------------------
   // Assertions

@@ -599,7 +599,7 @@ module seq (
   logic event_next;
 
   // Twiddle loads pass through the FFT. They are refused while an exchange
-  // or BIST runs, when the packet controller is held busy all the time.
+  // or BIST runs, so the FFT gate then ignores the packet controller.
   assign twiddle_load     = pkt_busy && !exch_running && !bist_running;
   assign fft_valid_next   = start_fft || (fft_valid && !fft_done);
   assign acc_valid_next   = fft_done || (acc_valid && !acc_done);

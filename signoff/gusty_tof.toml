@@ -101,6 +101,13 @@ from   = ["rst_n", "hrst_n", "smp_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, asserted directly and released through the two-flop reset_sync of their own domain"
 
+# The core's synchronized reset also clears the host pin flops at once
+[[crossing]]
+scheme = "reset"
+from   = ["u_core.u_rst_clk.stages[1]"]
+modes  = ["func"]
+reason = "the core domain's reset asserts hin_ready and hout_valid low at once and is released through the two-flop reset_sync u_rst_core_hclk on hclk"
+
 # Reset state of one domain seen by another
 [[crossing]]
 scheme = "synchroniser"
