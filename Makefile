@@ -103,6 +103,119 @@ $(LAYOUT_DIR)/2_3_place_detail.odb: $(LAYOUT_DIR)/2_3_place_detail.sha256
 	@grep -E "^(worst slack|tns)" $(basename $@).log
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing and final views
+# ----------------------------------------------------------------------------
+
+FINAL_DIR := $(BUILD)/final
+GDS_DIR   := $(BUILD)/gds
+
+.PHONY: cts route-global route eco finish gds signoff
+
+cts:          $(LAYOUT_DIR)/3_cts.odb
+route-global: $(LAYOUT_DIR)/4_route_global.odb
+route:        $(LAYOUT_DIR)/5_route_detail.odb
+eco:          $(LAYOUT_DIR)/6_eco.odb
+finish:       $(FINAL_DIR)/gusty_tof.def $(FINAL_DIR)/gusty_tof.png
+gds:          $(FINAL_DIR)/gusty_tof.gds
+
+$(LAYOUT_DIR)/3_cts.sha256: $(LAYOUT_DIR)/2_3_place_detail.odb flow/cts.tcl $(LAYOUT_DEPS) FORCE
+	$(call stamp)
+
+$(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/3_cts.sha256
+	$(call run,$(LAYOUT_ENV) LAYOUT_IN=$(LAYOUT_DIR)/2_3_place_detail.odb LAYOUT_OUT=$(basename $@) \
+	  $(LAYOUT) flow/cts.tcl,clock tree,$(basename $@).log)
+	@grep -E "^(worst slack|tns)" $(basename $@).log | tail -n 4
+
+$(LAYOUT_DIR)/4_route_global.sha256: $(LAYOUT_DIR)/3_cts.odb flow/route_global.tcl $(LAYOUT_DEPS) FORCE
+	$(call stamp)
+
+$(LAYOUT_DIR)/4_route_global.odb: $(LAYOUT_DIR)/4_route_global.sha256
+	$(call run,$(LAYOUT_ENV) LAYOUT_IN=$(LAYOUT_DIR)/3_cts.odb LAYOUT_OUT=$(basename $@) \
+	  $(LAYOUT) flow/route_global.tcl,global route,$(basename $@).log)
+	@grep -E "^(worst slack|tns)|GRT-9011" $(basename $@).log | tail -n 5
+
+$(LAYOUT_DIR)/5_route_detail.sha256: $(LAYOUT_DIR)/4_route_global.odb flow/route_detail.tcl $(LAYOUT_DEPS) FORCE
+	$(call stamp)
+
+$(LAYOUT_DIR)/5_route_detail.odb: $(LAYOUT_DIR)/5_route_detail.sha256
+	$(call run,$(LAYOUT_ENV) LAYOUT_IN=$(LAYOUT_DIR)/4_route_global.odb LAYOUT_OUT=$(basename $@) \
+	  $(LAYOUT) flow/route_detail.tcl,detailed route,$(basename $@).log)
+	@grep -E "DRT-0199" $(basename $@).log | tail -n 1
+
+$(LAYOUT_DIR)/6_eco.sha256: $(LAYOUT_DIR)/5_route_detail.odb flow/eco.tcl $(LAYOUT_DEPS) FORCE
+	$(call stamp)
+
+$(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/6_eco.sha256
+	$(call run,$(LAYOUT_ENV) LAYOUT_IN=$(LAYOUT_DIR)/5_route_detail.odb LAYOUT_OUT=$(basename $@) \
+	  $(LAYOUT) flow/eco.tcl,timing repair on extracted wires,$(basename $@).log)
+	@grep -E "^(routed|after repair):" $(basename $@).log
+
+$(LAYOUT_DIR)/7_finish.sha256: $(LAYOUT_DIR)/6_eco.odb flow/finish.tcl $(LAYOUT_DEPS) FORCE
+	$(call stamp)
+
+$(FINAL_DIR)/gusty_tof.def: $(LAYOUT_DIR)/7_finish.sha256
+	$(call run,$(LAYOUT_ENV) LAYOUT_IN=$(LAYOUT_DIR)/6_eco.odb FINAL_DIR=$(FINAL_DIR) \
+	  $(LAYOUT) flow/finish.tcl,fill cells and final views,$(LAYOUT_DIR)/7_finish.log)
+	@grep -E "check_drc|ANT-0002" $(LAYOUT_DIR)/7_finish.log
+
+$(FINAL_DIR)/gusty_tof.png: $(FINAL_DIR)/gusty_tof.def flow/picture.tcl
+	$(call run,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl,picture,$(FINAL_DIR)/gusty_tof.png.log)
+	@test -s $@ || { echo "no picture written"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The routed DEF is streamed with the kit's layouts of its cells, the kit's
+# seal ring is added around the die, and density fill goes inside it.
+PLATFORM_DIR   := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_KLAYOUT    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+SRAM_MACROS    := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+GDS_LEF   := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+             $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+             $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)
+CELL_GDS  := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_DIR)/sg13g2_io/gds/sg13g2_io.gds \
+             $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+             $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/gds/$(macro).gds)
+PAD_CELLS := sg13g2_IOPad.*|sg13g2_Corner|sg13g2_Filler.*|bondpad_.*
+
+$(GDS_DIR)/sealring.gds: $(FINAL_DIR)/gusty_tof.def
+	@mkdir -p $(@D)
+	die=$$(awk '/^UNITS DISTANCE/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit; exit}' $<); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=$${die% *} -rd height=$${die#* } -rd output=$(abspath $@) > $(GDS_DIR)/sealring.log 2>&1
+	@test -s $@ || { echo "no seal ring written"; exit 1; }
+
+$(GDS_DIR)/merged.gds: $(FINAL_DIR)/gusty_tof.def $(GDS_DIR)/sealring.gds scripts/gds_merge.py
+	$(call run,$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $< $(addprefix --lef ,$(GDS_LEF)) \
+	  $(addprefix --gds ,$(CELL_GDS)) --map $(PLATFORM_DIR)/sg13g2.map --allow-empty 'RM_IHPSG13_1P_BITKIT_.*' \
+	  --seal $(GDS_DIR)/sealring.gds --out $@,GDS merge,$(GDS_DIR)/merge.log)
+
+$(FINAL_DIR)/gusty_tof.gds: $(GDS_DIR)/merged.gds $(FINAL_DIR)/gusty_tof.def scripts/fill.py
+	$(call run,$(KLAYOUT_PYTHON) scripts/fill.py --gds $< --def $(FINAL_DIR)/gusty_tof.def \
+	  --blocks 'RM_IHPSG13_.*' --pads '$(PAD_CELLS)' --jobs $(THREADS) --out $@,density fill,$(GDS_DIR)/fill.log)
+	@grep density $(GDS_DIR)/fill.log
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The configuration reads the default build folder. Every check runs, and the
+# own checks run after it even where it failed.
+SIGNOFF_JOBS ?= $(THREADS)
+
+signoff: $(FINAL_DIR)/gusty_tof.gds $(FINAL_DIR)/gusty_tof.png
+	@test "$(FINAL_DIR)" = build/final || { echo "sign-off reads build/final: run it with BUILD=build"; exit 1; }
+	@status=0; \
+	signoff run signoff/gusty_tof.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Checks and pictures
 # ----------------------------------------------------------------------------
 

@@ -24,6 +24,10 @@ run    date        commit   stage         WNS ns   TNS ns  hold    overflow  DRC
 004    2026-12-20  fdbf2c0  own checks    n/a      n/a     n/a     n/a       n/a    n/a         routed layout of 17:10, idle 11.3% and
                                                                                                 IR 0.35% met, partial 47.1% and DR-11
                                                                                                 offsets 4.78% fail, hout_data unknown
+005    2026-12-20  f3a8227  route         +0.902   0.000   -0.009  0         128    573,960     first route, no scan: macro rows A2 and
+                                                                                                B1 abut and short VDD to VSS on Metal4
+006    2026-12-20  5442669  GDS           +0.848   0.000   +0.090  0         128    645,271     scan, ECO mends hold of -0.597 at the
+                                                                                                sample pads, fill, same shorts as 005
 008    2026-12-20  ff0e65e  global place  n/a      n/a     n/a     0.0995    n/a    602,965     CI in 515 s: mutants 76.7% and six open
                                                                                                 supply pins of the scan lockups fail,
                                                                                                 placed netlist proved equal to the RTL
