@@ -505,8 +505,10 @@ packets. Channel B (530 um) holds the mixer at its west end beside the sample
 pads, the FFT in its middle and the packet controller at its east end. Row A1
 leaves a corridor of 291 um at the middle of the south edge for the clock
 roots and the host output link. Rows A2 and B1 leave aligned gaps of 193 um,
-through which the FFT's last stage reaches the rotator. Row B2 stands west of
-the keep-out.
+through which the FFT's last stage reaches the rotator. Rows A2 and B1 stand
+back to back 2.28 um apart, and the macros of a row 2 um apart, because the
+SRAMs' VDD! and VSS! pins run their full height on Metal4 and abutting macros
+short them where the pins do not line up. Row B2 stands west of the keep-out.
 
 7.4 Keep-out, layers and grid
 -------------------------------------------------------------------------------

@@ -73,9 +73,10 @@ set buf_width [lindex [macro_size [macro_inst $block u_buf0_b0]] 0]
 # ----------------------------------------------------------------------------
 
 set channel_a 500.0
+set macro_gap 2.0
 set row_a1    0.0
 set row_a2    [snap_up [expr {$row_a1 + $tall + $channel_a}] 0.42]
-set row_b1    [expr {$row_a2 + $tall}]
+set row_b1    [snap_up [expr {$row_a2 + $tall + $macro_gap}] 0.42]
 set row_b2    [expr {$core_height - $tall}]
 set channel_b [expr {$row_b2 - $row_b1 - $tall}]
 
@@ -84,10 +85,10 @@ if {$channel_b < 300.0} {
 }
 
 set acc_east     [snap_down [expr {$core_width - $acc_width}] 0.48]
-set buf0_b1_x    [snap_up $buf_width 0.48]
+set buf0_b1_x    [snap_up [expr {$buf_width + $macro_gap}] 0.48]
 set twiddle_x    [snap_down [expr {$core_width - $buf_width}] 0.48]
-set buf1_b0_x    [snap_down [expr {$twiddle_x - $buf_width}] 0.48]
-set buf2_b1_x    [snap_up [expr {$buf0_b1_x + $buf_width}] 0.48]
+set buf1_b0_x    [snap_down [expr {$twiddle_x - $buf_width - $macro_gap}] 0.48]
+set buf2_b1_x    [snap_up [expr {$buf0_b1_x + $buf_width + $macro_gap}] 0.48]
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -39,6 +39,7 @@ set keepout_size     300.0
 set corridor_min     250.0
 set channel_a_min    400.0
 set channel_a_max    600.0
+set row_gap_max     4.0
 set signal_top_layer Metal5
 
 # Signal pads by side
@@ -442,8 +443,12 @@ if {[dict size $rows_found] == 4 && [llength [dict get $rows_found B2]] == 3} {
   verdict [expr {$a1_y0 == $core_y0}] "row A1" "on the south core edge"
   set channel_a [um [expr {$a2_y0 - $a1_y1}]]
   verdict [expr {$channel_a >= $channel_a_min && $channel_a <= $channel_a_max}] "channel A" [format "%.1f um high" $channel_a]
+  # Macros that abut short their supply pins on Metal4, so B1 stands a
+  # little above A2, all at one height
   set b1_bottoms [lsort -unique [lmap box [dict get $rows_found B1] {lindex $box 1}]]
-  verdict [expr {$b1_bottoms eq [list $a2_y1]}] "row B1" "back to back with row A2"
+  set row_gap    [um [expr {[lindex $b1_bottoms 0] - $a2_y1}]]
+  verdict [expr {[llength $b1_bottoms] == 1 && $row_gap > 0 && $row_gap <= $row_gap_max}] \
+    "row B1" [format "back to back with row A2, %.2f um apart" $row_gap]
   verdict [expr {$b2_y1 == $core_y1 && $b2_y0 > $b1_y1}] "row B2" "on the north core edge, above B1"
 
   set east_end [lindex [lsort -integer -decreasing [lmap box [dict get $rows_found B2] {lindex $box 2}]] 0]
