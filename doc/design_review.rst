@@ -36,7 +36,7 @@ DR-4   a core reset in mid-packet, or a     serious   framing in the hclk domain
        host out of step with the framing              hout_valid; cut input packets   throttled and a packet parser
                                                       discarded; STATUS RESET first   on both links
 DR-5   clock gates of the smp_clk and hclk  serious   enables synchronized in their   signoff crossings in func, and
-       units take enables from clk, can              own domain; counter, trigger    bench run trigger: a packet in
+       units take enables from clk, can               own domain; counter, trigger    bench run trigger: a packet in
        clip pulses, and a closed gate                 detector, FIFO pointers and     idle, a trigger before START
        stops the timestamp and the input              input framer on ungated clocks
        framer

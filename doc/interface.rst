@@ -48,21 +48,21 @@ Budgets are given at the chip pins against the edge of the clock pin. Inputs
 are driven by the equivalent of a sg13g2_buf_4 cell, and every output drives
 10 pF. The table gives the budgets that the chip meets.
 
-==============================  ======  =========  ==================================
-pins                            mode    clock      budget
-==============================  ======  =========  ==================================
-smp_data[11:0]                  func    smp_clk    valid from 17 ns after each edge
-                                                   (rising for I, falling for Q) to
-                                                   the next edge of the same sense
-smp_trig                        func    smp_clk    valid from 17 ns after a rising
-                                                   edge to the next rising edge
-hin_data, hin_valid, hout_ready func    hclk       valid from 10 ns after a rising
-                                                   edge to 2 ns after the next
-hin_ready, hout_data,           func    hclk       valid 12 ns after the rising
-hout_valid                                         edge (8 ns output delay)
-scan_en, hin_data               shift   scan_clk   input delay 2 to 10 ns
-hout_data                       shift   scan_clk   valid 32 ns after the rising edge
-==============================  ======  =========  ==================================
+================================  ======  =========  ==================================
+pins                              mode    clock      budget
+================================  ======  =========  ==================================
+smp_data[11:0]                    func    smp_clk    valid from 17 ns after each edge
+                                                     (rising for I, falling for Q) to
+                                                     the next edge of the same sense
+smp_trig                          func    smp_clk    valid from 17 ns after a rising
+                                                     edge to the next rising edge
+hin_data, hin_valid, hout_ready   func    hclk       valid from 10 ns after a rising
+                                                     edge to 2 ns after the next
+hin_ready, hout_data,             func    hclk       valid 12 ns after the rising
+hout_valid                                           edge (8 ns output delay)
+scan_en, hin_data                 shift   scan_clk   input delay 2 to 10 ns
+hout_data                         shift   scan_clk   valid 32 ns after the rising edge
+================================  ======  =========  ==================================
 
 The resets are asynchronous. Each is released inside the chip through a
 two-flop synchronizer in its own clock domain, so the domain leaves reset on
@@ -183,26 +183,26 @@ bytes   name   content
 Registers are 32 bits wide and are reached with WRITE and READ packets. The
 table lists them, with their values after a core reset.
 
-=======  ============  ====  ===========  ======================================
-address  name          type  reset        content
-=======  ============  ====  ===========  ======================================
-0x00     ID            RO    0x544F4631   identification
-0x01     STATUS        RO    0            bit 0 twiddles valid, bit 1 exchange
-                                          running, bit 2 BIST running, bit 3
-                                          armed, bit 4 last BIST passed, bit 5
-                                          last BIST failed, bit 6 result lost,
-                                          bits 16:8 twiddle load pointer
-0x02     EXCH_CFG      RW    0x00000001   bits 3:0 pairs per exchange (1 to
-                                          15), bit 4 continuous, bit 5 keep
-                                          estimates, bits 31:16 capture delay
-                                          in samples
-0x03     FREQ_EST      RO    0            frequency estimate, sign-extended
-0x04     TIME_EST      RO    0            timing estimate, sign-extended
-0x05     EXCH_COUNT    RO    0            RESULT packets queued since reset
-0x06     SYMBOL_CYCLES RO    0            the longest time in clk cycles from
-                                          the end of a symbol's capture to its
-                                          last accumulator write, since reset
-=======  ============  ====  ===========  ======================================
+=======  =============  ====  ===========  ======================================
+address  name           type  reset        content
+=======  =============  ====  ===========  ======================================
+0x00     ID             RO    0x544F4631   identification
+0x01     STATUS         RO    0            bit 0 twiddles valid, bit 1 exchange
+                                           running, bit 2 BIST running, bit 3
+                                           armed, bit 4 last BIST passed, bit 5
+                                           last BIST failed, bit 6 result lost,
+                                           bits 16:8 twiddle load pointer
+0x02     EXCH_CFG       RW    0x00000001   bits 3:0 pairs per exchange (1 to
+                                           15), bit 4 continuous, bit 5 keep
+                                           estimates, bits 31:16 capture delay
+                                           in samples
+0x03     FREQ_EST       RO    0            frequency estimate, sign-extended
+0x04     TIME_EST       RO    0            timing estimate, sign-extended
+0x05     EXCH_COUNT     RO    0            RESULT packets queued since reset
+0x06     SYMBOL_CYCLES  RO    0            the longest time in clk cycles from
+                                           the end of a symbol's capture to its
+                                           last accumulator write, since reset
+=======  =============  ====  ===========  ======================================
 
 Bits not named read as 0, and writing them has no effect. A WRITE to EXCH_CFG
 while an exchange runs is refused with BUSY. A WRITE to any other

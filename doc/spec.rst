@@ -124,7 +124,7 @@ bits, and every later symbol adds it. No sum can wrap with 15 pairs.
 1.8 Peak unit and estimates
 -------------------------------------------------------------------------------
 
-For each accumulator the magnitude of bin k is M[k] = |re| + |im|, 33 bits.
+For each accumulator the magnitude of bin k is M[k] = \|re\| + \|im\|, 33 bits.
 The peak bin k* is the lowest k with the largest M. With Ml = M[(k*-1) mod
 1024], Mc = M[k*] and Mr = M[(k*+1) mod 1024], the fraction d is
 floor(64 Mr / (Mc + Mr)) when Mr > Ml, -floor(64 Ml / (Mc + Ml)) when
@@ -266,16 +266,16 @@ bin_last            out  with the 1,024th bin of the symbol
 
 The rotator passes the bin stream on with a fixed latency, rotated.
 
-==================  ===  =======================================================
-rotator port        dir  meaning
-==================  ===  =======================================================
-bin_*               in   the FFT's bin stream
-est_f, est_t [15:0] in   F and T from the peak unit
-rot_valid, rot_k,   out  the rotated bin stream; rot_up is bit 0 of m
-rot_re, rot_im,          inverted, rot_first is m < 2
+====================  ===  =======================================================
+rotator port          dir  meaning
+====================  ===  =======================================================
+bin_*                 in   the FFT's bin stream
+est_f, est_t [15:0]   in   F and T from the peak unit
+rot_valid, rot_k,     out  the rotated bin stream; rot_up is bit 0 of m
+rot_re, rot_im,            inverted, rot_first is m < 2
 rot_up, rot_first,
 rot_last
-==================  ===  =======================================================
+====================  ===  =======================================================
 
 The accumulator owns the four accumulator banks. It serves the peak unit only
 while no bins arrive, which the sequencer ensures.
@@ -548,17 +548,17 @@ macro clocks may run early against their capture registers.
 Port budgets are at the chip pins, against the edge of the clock pin. The
 table gives the time left inside the chip for each interface.
 
-============================  ======  ===========  ===========  =====================
-interface                     mode    input delay  output dly   time left inside
-============================  ======  ===========  ===========  =====================
-smp_data, each edge           func    0 to 17 ns               21.46 ns less margins
-smp_trig, rising edge         func    0 to 17 ns               59.92 ns less margins
-hin_data, hin_valid,          func,   2 to 10 ns               10 ns less margins
-hout_ready                    shift
-hin_ready, hout_data,         func,                0 to 8 ns    11.74 ns pin to pin
-hout_valid                    shift
-scan_en                       shift   2 to 10 ns               30 ns less margins
-============================  ======  ===========  ===========  =====================
+==========================  ======  ===========  ============  =====================
+interface                   mode    input delay  output delay  time left inside
+==========================  ======  ===========  ============  =====================
+smp_data, each edge         func    0 to 17 ns                 21.46 ns less margins
+smp_trig, rising edge       func    0 to 17 ns                 59.92 ns less margins
+hin_data, hin_valid,        func,   2 to 10 ns                 10 ns less margins
+hout_ready                  shift
+hin_ready, hout_data,       func,                0 to 8 ns     11.74 ns pin to pin
+hout_valid                  shift
+scan_en                     shift   2 to 10 ns                 30 ns less margins
+==========================  ======  ===========  ============  =====================
 
 The DDR sample data have half a sample period (38.46 ns) less the 17 ns input
 delay to reach their capture flops. Crossings between the three functional

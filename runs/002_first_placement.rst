@@ -19,7 +19,7 @@ registers:
 The read-register path holds the macro's 6.4 ns clock-to-output, so the
 SRAM clocks are to be planned early against these registers in the clock
 tree. The magnitude path runs from the accumulator read data through the
-|re| + |im| adder, and can be split into two stages if the clock tree and
+\|re\| + \|im\| adder, and can be split into two stages if the clock tree and
 routing take its margin.
 
 Global placement ended at an overflow of 0.099. Utilization after detailed

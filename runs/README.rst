@@ -31,4 +31,6 @@ run    date        commit   stage         WNS ns   TNS ns  hold    overflow  DRC
 008    2026-12-20  ff0e65e  global place  n/a      n/a     n/a     0.0995    n/a    602,965     CI in 515 s: mutants 76.7% and six open
                                                                                                 supply pins of the scan lockups fail,
                                                                                                 placed netlist proved equal to the RTL
+009    2026-12-20  e7e7be8  route         n/a      n/a     n/a     0         128    n/a         power after the packet gate: partial
+                                                                                                39.8% met, idle 15.5% missed
 =====  ==========  =======  ============  =======  ======  ======  ========  =====  ==========  ==========================================
