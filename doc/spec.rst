@@ -417,9 +417,13 @@ enable, near its clock root. The sequencer drives the core units' enables from
 registers placed beside the gates. Every enable is high while its domain is
 in reset, so that each unit also takes its reset at a clock edge when a reset
 synchronizer powers up already low. The `smp_port` and `link_if` gates take
-their enables through a synchronizer in their own domain. The ungated flops are
-the sequencer, the synchronizers, the pad registers, the sample counter and
-trigger detector, the FIFO pointers and the host input framer. At least 90%
+their enables through a synchronizer in their own domain. The sequencer's
+counters and exchange records (sample index, delay count, trigger record,
+FFT and accumulator timers, symbol cycle count) sit behind a gate of their
+own, open while an exchange is armed or processed. The ungated flops are the
+sequencer's state and enables, the synchronizers, the pad registers, the
+sample counter and trigger detector, the FIFO pointers and the host input
+framer. At least 90%
 of all flops are behind a unit-level gate. The power workloads are 40,000 core
 cycles each, from a symbol's last accumulator write in steady state: full load
 (continuous exchanges at 13 MS/s), partial load (3.25 MS/s) and idle. Standard

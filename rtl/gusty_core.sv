@@ -139,6 +139,7 @@ module gusty_core #(
   logic en_bufs;
   logic en_accs;
   logic en_twiddle;
+  logic en_seq_data;
   logic smp_on;
   logic smp_on_smp;
   logic out_gate_en;
@@ -153,6 +154,7 @@ module gusty_core #(
   logic clk_bufs;
   logic clk_accs;
   logic clk_twiddle;
+  logic clk_seq_data;
   logic smp_clk_gated;
   logic hclk_gated;
 
@@ -166,6 +168,7 @@ module gusty_core #(
   clock_gate u_cg_bufs      (.clk(clk),     .en(en_bufs),     .test_en(test_mode), .gclk(clk_bufs));
   clock_gate u_cg_accs      (.clk(clk),     .en(en_accs),     .test_en(test_mode), .gclk(clk_accs));
   clock_gate u_cg_twiddle   (.clk(clk),     .en(en_twiddle),  .test_en(test_mode), .gclk(clk_twiddle));
+  clock_gate u_cg_seq_data  (.clk(clk),     .en(en_seq_data), .test_en(test_mode), .gclk(clk_seq_data));
 
   // The sample port enable comes from the sequencer on clk
   sync_2ff u_sync_smp_on (
@@ -402,6 +405,7 @@ module gusty_core #(
 
   seq u_seq (
     .clk             (clk),
+    .clk_data        (clk_seq_data),
     .rst_n           (core_rst_n),
     .smp_empty       (smp_empty),
     .smp_word        (smp_word),
@@ -453,6 +457,7 @@ module gusty_core #(
     .en_bufs         (en_bufs),
     .en_accs         (en_accs),
     .en_twiddle      (en_twiddle),
+    .en_data         (en_seq_data),
     .smp_on          (smp_on),
     .pkt_busy        (pkt_busy),
     .in_nonempty     (!in_empty)

@@ -4,6 +4,7 @@
 
 module seq (
   input  logic        clk,
+  input  logic        clk_data,
   input  logic        rst_n,
 
   input  logic        smp_empty,
@@ -67,6 +68,7 @@ module seq (
   output logic        en_bufs,
   output logic        en_accs,
   output logic        en_twiddle,
+  output logic        en_data,
   output logic        smp_on,
 
   input  logic        pkt_busy,
@@ -77,6 +79,12 @@ module seq (
   // this long after a sample, which covers the mixer's four stages, the FFT's
   // port register and the bank write
   localparam logic [2:0] MIX_DRAIN = 3'd7;
+
+  // The sample FIFO still delivers words for a few sample periods after the
+  // port is switched off. Such a word is kept only if START comes in the
+  // cycle of its pop, so the data gate stays open this many cycles after the
+  // last word, enough for a sample clock down to about 1.8 MHz.
+  localparam logic [5:0] SAMPLE_DRAIN = 6'd63;
 
   // Buffers count 0 to 2
   function automatic logic [1:0] next_buffer(input logic [1:0] buffer, input logic [1:0] step);
@@ -111,7 +119,7 @@ module seq (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_data) begin
     if (smp_pop) begin
       word <= {smp_word[56], smp_word[23:0]};
     end
@@ -215,8 +223,6 @@ module seq (
       state        <= IDLE;
       continuous   <= 1'b0;
       tag          <= 1'b0;
-      delay_left   <= 16'd0;
-      sample_n     <= 10'd0;
       symbol_m     <= 5'd0;
       capture_buf  <= 2'd0;
       in_valid     <= 1'b0;
@@ -238,17 +244,7 @@ module seq (
         tag <= !tag;
       end
 
-      // Trigger and capture delay
-      if (trigger_seen) begin
-        delay_left <= cfg_delay - 16'd1;
-      end else if (word_valid && state == DELAY) begin
-        delay_left <= delay_left - 16'd1;
-      end
-
-      // Sample and symbol index
-      if (take) begin
-        sample_n <= capture_first ? 10'd0 : sample_n + 10'd1;
-      end
+      // Symbol index
       if (capture_first) begin
         symbol_m <= 5'd0;
       end else if (symbol_done && !exchange_end) begin
@@ -260,6 +256,23 @@ module seq (
       // symbol goes to the third
       if (symbol_done) begin
         capture_buf <= next_buffer(capture_buf, 2'd2);
+      end
+    end
+  end
+
+  // Trigger and capture delay, sample index
+  always_ff @(posedge clk_data or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_left <= 16'd0;
+      sample_n   <= 10'd0;
+    end else begin
+      if (trigger_seen) begin
+        delay_left <= cfg_delay - 16'd1;
+      end else if (word_valid && state == DELAY) begin
+        delay_left <= delay_left - 16'd1;
+      end
+      if (take) begin
+        sample_n <= capture_first ? 10'd0 : sample_n + 10'd1;
       end
     end
   end
@@ -350,7 +363,6 @@ module seq (
       fft_down      <= 1'b0;
       fft_last      <= 1'b0;
       fft_tag       <= 1'b0;
-      fft_timer     <= 16'd0;
       fft_start     <= 1'b0;
     end else begin
       fft_start <= start_fft;
@@ -360,9 +372,7 @@ module seq (
         fft_down      <= pend_m[0];
         fft_last      <= pend_last;
         fft_tag       <= pend_tag;
-        fft_timer     <= 16'd1;
       end else if (fft_valid) begin
-        fft_timer <= saturating_increment(fft_timer);
         if (fft_busy) begin
           fft_seen_busy <= 1'b1;
         end
@@ -380,23 +390,37 @@ module seq (
       acc_down  <= 1'b0;
       acc_last  <= 1'b0;
       acc_tag   <= 1'b0;
-      acc_timer <= 16'd0;
     end else if (fft_done) begin
       acc_valid <= 1'b1;
       acc_down  <= fft_down;
       acc_last  <= fft_last;
       acc_tag   <= fft_tag;
-      acc_timer <= saturating_increment(fft_timer);
-    end else if (acc_valid) begin
-      acc_timer <= saturating_increment(acc_timer);
-      if (acc_done) begin
-        acc_valid <= 1'b0;
+    end else if (acc_valid && acc_done) begin
+      acc_valid <= 1'b0;
+    end
+  end
+
+  // Symbol timers
+  always_ff @(posedge clk_data or negedge rst_n) begin
+    if (!rst_n) begin
+      fft_timer <= 16'd0;
+      acc_timer <= 16'd0;
+    end else begin
+      if (start_fft) begin
+        fft_timer <= 16'd1;
+      end else if (fft_valid) begin
+        fft_timer <= saturating_increment(fft_timer);
+      end
+      if (fft_done) begin
+        acc_timer <= saturating_increment(fft_timer);
+      end else if (acc_valid) begin
+        acc_timer <= saturating_increment(acc_timer);
       end
     end
   end
 
   // Symbol time from the last mixer write to the last accumulator write
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_data or negedge rst_n) begin
     if (!rst_n) begin
       symbol_cycles <= 16'd0;
     end else if (acc_done && acc_valid && acc_timer > symbol_cycles) begin
@@ -493,15 +517,22 @@ module seq (
     if (!rst_n) begin
       trig_step   <= 3'd0;
       trig_borrow <= 2'd0;
-      res_trig    <= 32'd0;
     end else if (last_pop) begin
       trig_step   <= 3'd1;
       trig_borrow <= 2'd0;
-      res_trig    <= smp_word[55:24];
     end else if (trig_step != 3'd0) begin
       trig_step   <= trig_step == 3'd4 ? 3'd0 : trig_step + 3'd1;
       trig_borrow <= 2'd0 - byte_difference[9:8];
-      res_trig    <= {byte_difference[7:0], res_trig[31:8]};
+    end
+  end
+
+  always_ff @(posedge clk_data or negedge rst_n) begin
+    if (!rst_n) begin
+      res_trig <= 32'd0;
+    end else if (last_pop) begin
+      res_trig <= smp_word[55:24];
+    end else if (trig_step != 3'd0) begin
+      res_trig <= {byte_difference[7:0], res_trig[31:8]};
     end
   end
 
@@ -591,12 +622,16 @@ module seq (
   // Each enable is registered from the next state of the work it covers, so
   // it is high in the cycle of the unit's start strobe and in the cycle after
   // each of the unit's own output strobes, which lets the strobe fall.
-  logic twiddle_load;
-  logic fft_valid_next;
-  logic acc_valid_next;
-  logic pk_valid_next;
-  logic bist_active_next;
-  logic event_next;
+  logic       twiddle_load;
+  logic       fft_valid_next;
+  logic       acc_valid_next;
+  logic       pk_valid_next;
+  logic       bist_active_next;
+  logic       event_next;
+  logic       pend_valid_next;
+  logic       trig_busy_next;
+  logic       data_busy;
+  logic [5:0] sample_drain;
 
   // Twiddle loads pass through the FFT. They are refused while an exchange
   // or BIST runs, so the FFT gate then ignores the packet controller.
@@ -606,6 +641,19 @@ module seq (
   assign pk_valid_next    = start_peak || (pk_valid && !peak_done);
   assign bist_active_next = start_bist || (bist_active && !bist_done);
   assign event_next       = result_now || end_now || (bist_active && bist_done);
+  assign pend_valid_next  = symbol_done || (pend_valid && !mix_last);
+  assign trig_busy_next   = last_pop || (trig_step != 3'd0 && trig_step != 3'd4);
+  assign data_busy        = state_next != IDLE || !smp_empty || sample_drain != 6'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_drain <= 6'd0;
+    end else if (state_next != IDLE || !smp_empty) begin
+      sample_drain <= SAMPLE_DRAIN;
+    end else if (sample_drain != 6'd0) begin
+      sample_drain <= sample_drain - 6'd1;
+    end
+  end
 
   // Every gate is open during reset, so that each gated unit also takes its
   // reset at a clock edge. A simulation that starts with the reset already
@@ -624,6 +672,7 @@ module seq (
       en_bufs    <= 1'b1;
       en_accs    <= 1'b1;
       en_twiddle <= 1'b1;
+      en_data    <= 1'b1;
       smp_on     <= 1'b0;
     end else begin
       if (take) begin
@@ -642,6 +691,8 @@ module seq (
       en_peak    <= pk_valid_next || clear_peak || peak_busy;
       en_mbist   <= bist_active_next;
       en_pkt     <= pkt_busy || in_nonempty || event_next;
+      en_data    <= data_busy || trig_busy_next || pend_valid_next || fft_valid_next
+                 || acc_valid_next;
       smp_on     <= state_next != IDLE;
     end
   end
@@ -680,6 +731,10 @@ module seq (
 
   a_no_capture_in_bist: assert property (@(posedge clk) disable iff (!rst_n)
     bist_active |-> state == IDLE && !in_valid);
+
+  a_data_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+    smp_pop || take || trigger_seen || (word_valid && state == DELAY) || start_fft
+    || fft_valid || acc_valid || last_pop || trig_step != 3'd0 |-> en_data);
   // verilator lint_on SYNCASYNCNET
 
 endmodule
