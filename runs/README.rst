@@ -33,6 +33,6 @@ run    date        commit   stage         WNS ns   TNS ns  hold    overflow  DRC
                                                                                                 placed netlist proved equal to the RTL
 009    2026-12-20  e7e7be8  route         n/a      n/a     n/a     0         128    n/a         power after the packet gate: partial
                                                                                                 39.8% met, idle 15.5% missed
-010    2026-12-20  n/a      placement     n/a      n/a     n/a     n/a       n/a    n/a         sequencer counters gated: idle 8.4% and
+010    2026-12-20  0012e4c  placement     n/a      n/a     n/a     n/a       n/a    n/a         sequencer counters gated: idle 8.4% and
                                                                                                 partial 42.3% (placed estimate)
 =====  ==========  =======  ============  =======  ======  ======  ========  =====  ==========  ==========================================
