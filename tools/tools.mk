@@ -10,6 +10,12 @@ LAYOUT    := laypnr -exit
 
 TOOL_VERSIONS := gatesyn --version; laypnr -version
 
+# Options of the router's own, which the clock tree and routing scripts take
+# from the environment. The tree spends skew on timing unless it is bounded,
+# and the bound keeps the port registers near their mean arrival. A detailed
+# route that has not converged after 40 minutes stops with its violations.
+LAYOUT_OPTIONS := CTS_EXTRA_ARGS="-max_skew 0.20" DROUTE_EXTRA_ARGS="-droute_time_limit 2400"
+
 # Gate-level simulation for the own checks. The scripts fill in the fields in
 # braces. Times are in ps, the precision of the bench.
 GATE_SIM          := poppy sim -f {files} --top {top} --timescale 1ns/1ps -nospecify --threads 1 --seed {seed}
