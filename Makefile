@@ -119,10 +119,10 @@ finish:       $(FINAL_DIR)/gusty_tof.def $(FINAL_DIR)/gusty_tof.png
 gds:          $(FINAL_DIR)/gusty_tof.gds
 
 $(LAYOUT_DIR)/3_cts.sha256: $(LAYOUT_DIR)/2_3_place_detail.odb flow/cts.tcl $(LAYOUT_DEPS) FORCE
-	$(call stamp)
+	$(call stamp,$(LAYOUT_OPTIONS))
 
 $(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/3_cts.sha256
-	$(call run,$(LAYOUT_ENV) LAYOUT_IN=$(LAYOUT_DIR)/2_3_place_detail.odb LAYOUT_OUT=$(basename $@) \
+	$(call run,$(LAYOUT_ENV) $(LAYOUT_OPTIONS) LAYOUT_IN=$(LAYOUT_DIR)/2_3_place_detail.odb LAYOUT_OUT=$(basename $@) \
 	  $(LAYOUT) flow/cts.tcl,clock tree,$(basename $@).log)
 	@grep -E "^(worst slack|tns)" $(basename $@).log | tail -n 4
 
@@ -135,18 +135,18 @@ $(LAYOUT_DIR)/4_route_global.odb: $(LAYOUT_DIR)/4_route_global.sha256
 	@grep -E "^(worst slack|tns)|GRT-9011" $(basename $@).log | tail -n 5
 
 $(LAYOUT_DIR)/5_route_detail.sha256: $(LAYOUT_DIR)/4_route_global.odb flow/route_detail.tcl $(LAYOUT_DEPS) FORCE
-	$(call stamp)
+	$(call stamp,$(LAYOUT_OPTIONS))
 
 $(LAYOUT_DIR)/5_route_detail.odb: $(LAYOUT_DIR)/5_route_detail.sha256
-	$(call run,$(LAYOUT_ENV) LAYOUT_IN=$(LAYOUT_DIR)/4_route_global.odb LAYOUT_OUT=$(basename $@) \
+	$(call run,$(LAYOUT_ENV) $(LAYOUT_OPTIONS) LAYOUT_IN=$(LAYOUT_DIR)/4_route_global.odb LAYOUT_OUT=$(basename $@) \
 	  $(LAYOUT) flow/route_detail.tcl,detailed route,$(basename $@).log)
 	@grep -E "DRT-0199" $(basename $@).log | tail -n 1
 
 $(LAYOUT_DIR)/6_eco.sha256: $(LAYOUT_DIR)/5_route_detail.odb flow/eco.tcl $(LAYOUT_DEPS) FORCE
-	$(call stamp)
+	$(call stamp,$(LAYOUT_OPTIONS))
 
 $(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/6_eco.sha256
-	$(call run,$(LAYOUT_ENV) LAYOUT_IN=$(LAYOUT_DIR)/5_route_detail.odb LAYOUT_OUT=$(basename $@) \
+	$(call run,$(LAYOUT_ENV) $(LAYOUT_OPTIONS) LAYOUT_IN=$(LAYOUT_DIR)/5_route_detail.odb LAYOUT_OUT=$(basename $@) \
 	  $(LAYOUT) flow/eco.tcl,timing repair on extracted wires,$(basename $@).log)
 	@grep -E "^(routed|after repair):" $(basename $@).log
 
@@ -205,15 +205,19 @@ $(FINAL_DIR)/gusty_tof.gds: $(GDS_DIR)/merged.gds $(FINAL_DIR)/gusty_tof.def scr
 # ----------------------------------------------------------------------------
 
 # The configuration reads the default build folder. Every check runs, and the
-# own checks run after it even where it failed.
-SIGNOFF_JOBS ?= $(THREADS)
+# own checks and the scan shift run after it even where it failed. Make runs
+# a line that calls $(MAKE) even under -n, so the sign-off command keeps a
+# line of its own, and a preview never starts it.
+SIGNOFF_JOBS   ?= $(THREADS)
+SIGNOFF_FAILED := $(BUILD)/signoff.failed
 
 signoff: $(FINAL_DIR)/gusty_tof.gds $(FINAL_DIR)/gusty_tof.png
 	@test "$(FINAL_DIR)" = build/final || { echo "sign-off reads build/final: run it with BUILD=build"; exit 1; }
-	@status=0; \
-	signoff run signoff/gusty_tof.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/gusty_tof.toml -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory own-checks || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory scan-shift || touch $(SIGNOFF_FAILED)
+	@test ! -e $(SIGNOFF_FAILED)
 
 # ----------------------------------------------------------------------------
 # Checks and pictures

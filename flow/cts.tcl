@@ -16,13 +16,15 @@ set block [ord::get_db_block]
 # against the ungated ones.
 #
 # The kit's fanout limit of 8 holds on clock nets too, so no cluster or
-# buffer drives more than 8 loads. Skew is bounded so that the registers on
-# the port paths stay near the mean arrival that the port budgets count from.
+# buffer drives more than 8 loads. Options of the router's own come from the
+# environment.
+set tool_args [expr {[info exists ::env(CTS_EXTRA_ARGS)] ? $::env(CTS_EXTRA_ARGS) : ""}]
+
 clock_tree_synthesis \
   -root_buf             sg13g2_buf_16 \
   -buf_list             {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_size 8 \
-  -max_skew             0.20
+  {*}$tool_args
 
 # ----------------------------------------------------------------------------
 # Timing on propagated clocks

@@ -52,12 +52,13 @@ if {$needs_repair} {
   detailed_placement
   global_route -end_incremental
 
+  set tool_args [expr {[info exists ::env(DROUTE_EXTRA_ARGS)] ? $::env(DROUTE_EXTRA_ARGS) : ""}]
   detailed_route \
     -bottom_routing_layer Metal2 \
     -top_routing_layer    Metal5 \
     -output_drc           $reports/eco_drc.rpt \
-    -droute_time_limit    2400 \
-    -verbose              1
+    -verbose              1 \
+    {*}$tool_args
 
   extract_and_report $rules $spef "after repair"
 }

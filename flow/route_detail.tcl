@@ -8,14 +8,15 @@ set_propagated_clock [all_clocks]
 
 set reports $::env(REPORT_DIR)
 
-# The route stops after 40 minutes with its violations left, so that a
-# layout that does not converge is looked at rather than waited for.
+# Options of the router's own come from the environment
+set tool_args [expr {[info exists ::env(DROUTE_EXTRA_ARGS)] ? $::env(DROUTE_EXTRA_ARGS) : ""}]
+
 detailed_route \
   -bottom_routing_layer Metal2 \
   -top_routing_layer    Metal5 \
   -output_drc           $reports/route_drc.rpt \
-  -droute_time_limit    2400 \
-  -verbose              1
+  -verbose              1 \
+  {*}$tool_args
 
 check_antennas -report_file $reports/route_detail_antennas.rpt
 

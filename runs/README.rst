@@ -28,6 +28,8 @@ run    date        commit   stage         WNS ns   TNS ns  hold    overflow  DRC
                                                                                                 B1 abut and short VDD to VSS on Metal4
 006    2026-12-20  5442669  GDS           +0.848   0.000   +0.090  0         128    645,271     scan, ECO mends hold of -0.597 at the
                                                                                                 sample pads, fill, same shorts as 005
+007    2026-12-20  7d01f75  sign-off      +0.730   0.000   +0.094  0         0      654,048     2 um between abutting SRAMs (copy of
+                                                                                                macros.tcl): routing, DRC and LVS pass
 008    2026-12-20  ff0e65e  global place  n/a      n/a     n/a     0.0995    n/a    602,965     CI in 515 s: mutants 76.7% and six open
                                                                                                 supply pins of the scan lockups fail,
                                                                                                 placed netlist proved equal to the RTL
