@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile   synthesis, floorplan and placement of gusty_tof
+# Makefile   build, layout, checks and sign-off of gusty_tof
 # ----------------------------------------------------------------------------
 
 include tools/tools.mk

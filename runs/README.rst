@@ -37,4 +37,6 @@ run    date        commit   stage         WNS ns   TNS ns  hold    overflow  DRC
                                                                                                 39.8% met, idle 15.5% missed
 010    2026-12-20  0012e4c  placement     n/a      n/a     n/a     n/a       n/a    n/a         sequencer counters gated: idle 8.4% and
                                                                                                 partial 42.3% (placed estimate)
+011    2026-12-20  3d9b57a  sign-off      +1.092   0.000   +0.102  0         0      646,941     whole run: layout, timing, DRC and LVS
+                                                                                                pass, crossings entry fails
 =====  ==========  =======  ============  =======  ======  ======  ========  =====  ==========  ==========================================

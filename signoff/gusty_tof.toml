@@ -105,6 +105,7 @@ reason = "asynchronous reset pins, asserted directly and released through the tw
 [[crossing]]
 scheme = "reset"
 from   = ["u_core.u_rst_clk.stages[1]"]
+to     = ["u_core.u_rst_core_hclk.stages*"]
 modes  = ["func"]
 reason = "the core domain's reset asserts hin_ready and hout_valid low at once and is released through the two-flop reset_sync u_rst_core_hclk on hclk"
 
