@@ -98,10 +98,22 @@ foreach clock {hclk smp_clk} {
       lappend found [get_full_name $cell]
     }
   }
+  # The scan chains start and end on these ports too, at registers of other
+  # clocks, so only registers that the port's own clock reaches are kept
   set port_registers($clock) {}
+  set other_registers($clock) {}
   foreach name [lsort -unique $found] {
-    if {[info exists clock_pin($name)]} {
+    if {![info exists clock_pin($name)]} {
+      continue
+    }
+    set clocks {}
+    foreach arriving [get_property $clock_pin($name) clocks] {
+      lappend clocks [get_full_name $arriving]
+    }
+    if {$clock in $clocks} {
       lappend port_registers($clock) $name
+    } else {
+      lappend other_registers($clock) [format "%s (%s)" $name [expr {$clocks eq "" ? "no clock" : [join $clocks ,]}]]
     }
   }
   if {[llength $port_registers($clock)] == 0} {
@@ -176,6 +188,15 @@ foreach clock {hclk smp_clk} {
     }
     lappend verdicts [format "%s  %-10s %-5s %.3f ns from the mean of %.3f ns (at most %.3f ns)%s" $verdict \
       $clock $scene $spread $mean $window [expr {$routed ? "" : " (estimate)"}]]
+  }
+}
+
+emit $report ""
+foreach clock {hclk smp_clk} {
+  emit $report [format "%-8s %d port registers, %d registers of other clocks left out" $clock \
+    [llength $port_registers($clock)] [llength $other_registers($clock)]]
+  foreach line $other_registers($clock) {
+    emit $report "  left out  $line"
   }
 }
 

@@ -50,7 +50,7 @@ def read_netlist(path):
     text = re.sub(r"//[^\n]*", "", text)
     top = re.search(r"\bmodule\s+gusty_tof\b(.*?)\bendmodule\b", text, re.S)
     if not top:
-        sys.exit(f"scan_shift: no module gusty_tof in {path}")
+        sys.exit(f"FAIL  scan_shift  no module gusty_tof in {path}")
 
     # A bus pin is joined to a concatenation, which is kept as its width
     instances = {}
@@ -248,6 +248,9 @@ def check_scan_enable(netlist, problems):
                 if inverted:
                     problems.append(f"scan_en reaches {name} inverted")
                 reached += 1
+            elif master == "sg13g2_antennanp":
+                # Antenna repair may hang a diode on a long branch
+                continue
             elif master.startswith(BUFFERS) or master.startswith("sg13g2_inv_"):
                 buffers += 1
                 frontier.append((netlist.net(name, "X") or netlist.net(name, "Y"),
@@ -267,7 +270,7 @@ def read_chain_table(path):
         if len(fields) == 7 and fields[0].isdigit():
             rows[int(fields[0])] = (int(fields[3]), int(fields[4]))
     if sorted(rows) != list(range(CHAINS)):
-        sys.exit(f"scan_shift: {path} does not list chains 0 to {CHAINS - 1}")
+        sys.exit(f"FAIL  scan_shift  {path} does not list chains 0 to {CHAINS - 1}")
     return rows
 
 
@@ -333,9 +336,9 @@ def main():
     arguments = parse_arguments()
     for path in (arguments.def_file or arguments.netlist, arguments.chains):
         if not os.path.isfile(path):
-            sys.exit(f"scan_shift: missing input {path}")
+            sys.exit(f"FAIL  scan_shift  missing input {path}")
     if "{files}" not in arguments.simulator:
-        sys.exit("scan_shift: the simulator command has no {files} field")
+        sys.exit("FAIL  scan_shift  the simulator command has no {files} field")
     os.makedirs(arguments.out, exist_ok=True)
     arguments.out = os.path.abspath(arguments.out)
 
@@ -346,7 +349,7 @@ def main():
         openroad = os.environ.get("OPENROAD", "openroad")
         if run([openroad, "-no_init", "-exit", "scripts/scan_shift.tcl"], os.path.join(arguments.out, "netlist.log"), environment) != 0 \
                 or not os.path.isfile(netlist_file):
-            sys.exit("scan_shift: no netlist written from the DEF, see netlist.log")
+            sys.exit("FAIL  scan_shift  no netlist written from the DEF, see netlist.log")
     netlist_file = os.path.abspath(netlist_file)
 
     problems = []
@@ -370,9 +373,9 @@ def main():
 
     shifted = simulate(netlist_file, cell_models(netlist, arguments.out), table, arguments)
     if problems or not shifted:
-        print(f"SCAN SHIFT FAIL: {len(problems)} trace problems, simulation {'passed' if shifted else 'failed'}")
+        print(f"FAIL  scan_shift  {len(problems)} trace problems, simulation {'passed' if shifted else 'failed'}")
         return 1
-    print("SCAN SHIFT PASS")
+    print(f"PASS  scan_shift  {CHAINS} chains traced and shifted")
     return 0
 
 

@@ -52,6 +52,12 @@ expect_fail "power, missing layout" \
   --simulator "$SIMULATOR" --activity "" --openroad "$OPENROAD"
 expect_fail "port skew, missing layout" \
   env SKEW_DEF="$missing" SKEW_REPORT="$work/port_skew.txt" $OPENROAD -no_init -exit scripts/port_skew.tcl
+expect_fail "scan shift, missing layout" \
+  python3 scripts/scan_shift.py --def "$missing" --chains "$work/missing.txt" --out "$work/scan" \
+  --simulator "$SIMULATOR"
+expect_fail "scan shift, stitched netlist without scan" \
+  python3 scripts/scan_shift.py --netlist tests/ownchecks/gated_half.v --chains design.json --out "$work/scan" \
+  --simulator "$SIMULATOR"
 expect_fail "IR map, missing activity" \
   env IR_DEF=design.json IR_SAIF="$work/missing.saif" IR_OUT="$work" IR_LIMITS=signoff/gusty_tof.limits.toml \
   $OPENROAD -no_init -exit scripts/ir_map.tcl
