@@ -452,31 +452,32 @@ the seal ring, 70 um of bond pad, 180 um of I/O cell), so a side of 23 pads of
 row A1 sets: two 512x64 macros of 784.48 um with a corridor of about 250 um and
 their halos. Its height follows from 53% utilization, counted as standard
 cells and macros over the whole core area, as sign-off counts it, on the
-synthesized area of the RTL frozen at commit 0012e4c. The row count whose
-planned utilization lies nearest 53% is taken. The next table gives the
-derivation.
+synthesized area of the RTL frozen at commit 0012e4c. The fewest rows at
+which the planned utilization does not exceed 53% are taken. The next table
+gives the derivation, with the areas that the floorplan reads from the
+netlist.
 
 =====================================  =================
 quantity                               value
 =====================================  =================
-standard cell area, synthesized        517,613 um2
+standard cell area, synthesized        517,806 um2
 growth for scan, clock tree, repair    1.20
-planned standard cell area             621,136 um2
-macro area                             1,128,218 um2
-core area at exactly 53%               3,300,668 um2
+planned standard cell area             621,367 um2
+macro area                             1,128,217 um2
+core area at exactly 53%               3,301,102 um2
 core width                             1,860.00 um
 rows of 3.78 um at exactly 53%         469.5
-core height, 469 rows                  1,772.82 um
-core area                              3,297,445 um2
-planned utilization, 469 rows          53.05%
-planned utilization, 470 rows          52.94%
+core height, 470 rows                  1,776.60 um
+core area                              3,304,476 um2
+planned utilization                    52.95%
 gap between core and pad ring          70 um
 die                                    2,640 x 2,640 um
 =====================================  =================
 
 This outline is fixed, and every layout from the freeze on uses it. The die
-is set by the pad ring, so the core could grow by 23 rows before the die
-would.
+is set by the pad ring, so the core could grow by 22 rows before the die
+would. Sign-off measured 53.7% on the routed layout of run 012, since scan,
+the clock trees and repair added 25% rather than 20%.
 
 7.2 Pads
 -------------------------------------------------------------------------------

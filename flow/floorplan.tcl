@@ -24,19 +24,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Scan flops, the clock trees and timing repair add 25 to 30% to the
-# synthesized cell area before sign-off. The core is sized for 20% of it,
-# which keeps the placed design near 51% and sign-off near 54%, both within
-# three points of the 53% target.
-set utilization 0.53
+# The outline was fixed at RTL freeze: 470 rows of 3.78 um, the fewest at
+# which the frozen netlist's cell area with 20% growth and the macros stays
+# at or below 53% of the core. Later netlists keep it, and the planned
+# utilization is printed so that a drift shows in the log.
 set growth      1.20
 set row_height  3.78
 set site_width  0.48
+set core_rows   470
 
 # Row A1 sets the width: two 512x64 SRAMs, the 250 um corridor and halos
 set core_width  1860.0
-set core_height [expr {($cell_area * $growth + $macro_area) / ($utilization * $core_width)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_height [expr {$core_rows * $row_height}]
+set planned     [expr {100.0 * ($cell_area * $growth + $macro_area) / ($core_width * $core_height)}]
 
 # Each pad row begins 320 um in from the die edge: seal-ring offset 70 um,
 # bond pad 70 um and I/O cell 180 um. A 70 um gap between pads and core
@@ -51,8 +51,8 @@ set core_y0 [expr {round(($die_size - $core_height) / 2 / $row_height) * $row_he
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.0f um" \
-  $cell_area $macro_area $core_width $core_height $die_size]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.0f um, planned utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height $die_size $planned]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_size $die_size] \
