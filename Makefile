@@ -209,12 +209,13 @@ $(FINAL_DIR)/gusty_tof.gds: $(GDS_DIR)/merged.gds $(FINAL_DIR)/gusty_tof.def scr
 # a line that calls $(MAKE) even under -n, so the sign-off command keeps a
 # line of its own, and a preview never starts it.
 SIGNOFF_JOBS   ?= $(THREADS)
+SIGNOFF_ARGS   ?=
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 
 signoff: $(FINAL_DIR)/gusty_tof.gds $(FINAL_DIR)/gusty_tof.png
 	@test "$(FINAL_DIR)" = build/final || { echo "sign-off reads build/final: run it with BUILD=build"; exit 1; }
 	@rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/gusty_tof.toml -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
+	signoff run signoff/gusty_tof.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory own-checks || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory scan-shift || touch $(SIGNOFF_FAILED)
 	@test ! -e $(SIGNOFF_FAILED)
