@@ -39,4 +39,7 @@ run    date        commit   stage         WNS ns   TNS ns  hold    overflow  DRC
                                                                                                 partial 42.3% (placed estimate)
 011    2026-12-20  3d9b57a  sign-off      +1.092   0.000   +0.102  0         0      646,941     whole run: layout, timing, DRC and LVS
                                                                                                 pass, crossings entry fails
+012    2026-12-21  eefc814  sign-off      +1.092   0.000   +0.102  0         0      646,941     clean checkout: same figures as 011,
+                                                                                                open only mutants and record; three own
+                                                                                                checks fail on their own scripts
 =====  ==========  =======  ============  =======  ======  ======  ========  =====  ==========  ==========================================
