@@ -29,7 +29,7 @@ DATA_WIDTH = gm.DATA_WIDTH
 CASES = {
     "workload": dict(half=RATE_13, pairs=3, continuous=True, delay=64, stop=True,
                      trigger=40, tau=3.4, freq=0.15, amplitude=1000, sigma=200, seed=101),
-    "partial": dict(half=RATE_3, pairs=1, continuous=True, delay=64, stop=True,
+    "partial": dict(half=RATE_3, pairs=2, continuous=True, delay=64, stop=True,
                     trigger=40, tau=3.4, freq=0.15, amplitude=1000, sigma=200, seed=102),
     "offset": dict(half=RATE_13, pairs=4, continuous=False, delay=0, stop=False,
                    trigger=40, tau=0.0, freq=0.25, amplitude=1000, sigma=50, seed=103),

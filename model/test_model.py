@@ -309,7 +309,7 @@ def test_blind_trigger_after_capture_is_refused():
     trig, i, q, triggers = gen_cases.build_stream(spec)
     early = triggers[1] - gen_cases.CONTINUOUS_GAP + 4
     trig[early] = True
-    cfg = gm.encode_cfg(1, True, False, spec["delay"])
+    cfg = gm.encode_cfg(spec["pairs"], True, False, spec["delay"])
     with pytest.raises(ValueError, match="within 8 samples"):
         gm.run_case(trig, i, q, cfg, 0, True, spec["half"])
 

@@ -331,7 +331,8 @@ def run(args):
     windows["idle"] = (values["idle_start_ns"], values["idle_end_ns"])
 
     # The second partial window starts one exchange earlier, at the last
-    # accumulator write of the first exchange's up symbol.
+    # accumulator write of the first exchange's first symbol. Both windows
+    # then end inside the symbol after next.
     offset = case_offset_ns(os.path.join(bench["data"][0], "partial"))
     start, end = windows["partial"]
     windows["partial_early"] = (start - offset, end - offset)
