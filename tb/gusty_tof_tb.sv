@@ -44,6 +44,7 @@ module gusty_tof_tb;
   localparam int          MAX_LINES      = 65536;
   localparam int          BIST_CYCLES    = 10 * 512;
   localparam logic [31:0] CONTINUOUS     = 32'h0000_0010;
+  localparam int          RACE_ATTEMPTS  = 32;
 
   typedef struct packed {
     logic [7:0]   kind;
@@ -235,6 +236,9 @@ module gusty_tof_tb;
   bit  smp_stream = 1'b0;
   int  watch_line = -1;
   real watch_time = 0.0;
+  int  pulse_line = -1;
+  int  edge_line  = -1;
+  real edge_time  = 0.0;
 
   initial begin : sample_driver
     logic [25:0] word;
@@ -243,11 +247,13 @@ module gusty_tof_tb;
       #1;
       word     = (smp_stream && smp_line < case_lines) ? samples[smp_line] : '0;
       smp_data = word[23:12];
-      smp_trig = word[24];
+      smp_trig = word[24] || (smp_stream && smp_line == pulse_line);
       @(posedge smp_clk);
       if (smp_stream) begin
         if (smp_line == watch_line)
           watch_time = $realtime + smp_half;
+        edge_line = smp_line;
+        edge_time = $realtime;
         smp_line++;
       end
       #1;
@@ -523,7 +529,7 @@ module gusty_tof_tb;
   task automatic link_drive();
     if (in_moved) begin
       hin_valid = 1'b0;
-      tx_gap = ($urandom_range(0, 3) == 0) ? $urandom_range(1, tx_gap_max) : 0;
+      tx_gap = (tx_gap_max > 0 && $urandom_range(0, 3) == 0) ? $urandom_range(1, tx_gap_max) : 0;
     end
     if (tx_stop_at >= 0 && in_state != 0 && in_count == tx_stop_at) begin
       tx_hold    = 1'b1;
@@ -773,14 +779,16 @@ module gusty_tof_tb;
 
   // Sets the rate, writes EXCH_CFG and starts the exchange, before the first
   // sample or after the number of samples that the case gives. A run may set
-  // more EXCH_CFG bits or send START after another number of samples.
-  task automatic case_start(input string name, input logic [31:0] cfg_set = '0, input int start_line = -1);
+  // more EXCH_CFG bits, another half period of smp_clk, or send START after
+  // another number of samples.
+  task automatic case_start(input string name, input logic [31:0] cfg_set = '0, input int start_line = -1,
+                            input real half_ns = 0.0);
     int ack_line;
     load_case(name);
     if (start_line < 0)
       start_line = cfg(4);
     sample_reset();
-    smp_half     = real'(cfg(2)) / 1000.0;
+    smp_half     = half_ns > 0.0 ? half_ns : real'(cfg(2)) / 1000.0;
     case_timeout = 2.0 * smp_half * real'(case_lines) + 300000.0;
     repeat (4) @(posedge smp_clk);
     write_register(REG_EXCH_CFG, cfg(0) | cfg_set, CODE_ACK, {name, ": WRITE EXCH_CFG"});
@@ -863,15 +871,15 @@ module gusty_tof_tb;
   task automatic test_load(input string name);
     logic [31:0] cycles;
     logic [31:0] count;
-    int          symbols;
-    int          exchange;
     real         window_start;
     real         window_end;
-    // last sample of the third symbol, counted across exchanges
+
+    // The window starts after the first symbol of the second exchange, so
+    // that it and the one a whole exchange earlier both lie inside exchanges
     load_case(name);
-    symbols    = 2 * pairs_of(cfg(0));
-    exchange   = 2 / symbols;
-    watch_line = capture_line(exchange) + (2 % symbols + 1) * 1024 - 1;
+    if (case_results < 2 || pairs_of(cfg(0)) < 2)
+      fatal($sformatf("%s: a power window needs two exchanges of two pairs or more", name));
+    watch_line = capture_line(1) + 1024 - 1;
     run_case(name);
 
     // each continuous exchange reports its own trigger
@@ -889,7 +897,7 @@ module gusty_tof_tb;
       error($sformatf("EXCH_COUNT %0d after %0d results", count, case_results));
 
     if (watch_time == 0.0)
-      fatal("the last sample of the third symbol was never presented");
+      fatal("the last sample of the second exchange's first symbol was never presented");
     window_start = watch_time + real'(cycles) * clk_period;
     window_end   = window_start + real'(WINDOW_CYCLES) * clk_period;
     $display("FIGURE window_start_ns %0.1f", window_start);
@@ -1118,12 +1126,115 @@ module gusty_tof_tb;
     case_finish();
     if (received[0] !== first)
       error("trigger: RESULT after a later START differs from the first");
+    race_stop_start();
   endtask
 
-  // overrun at 25 MS/s, then a normal exchange
+  // STOP while armed as a trigger arrives, then START on a trailing sample.
+  // STOP leaves 35 to 45 ns before the trigger edge and START 4 or 8 hclk
+  // cycles after it, with no idle cycles and hout_ready held high. With the
+  // chip's latencies that lands STOP on the trigger's arrival in the core and
+  // START on a sample still in flight. The pulse is the only trigger, so a
+  // capture must report it.
+  task automatic race_stop_start();
+    real         period;
+    real         trigger_edge;
+    real         leads[2] = '{-45.0, -40.0};
+    int          gaps[2]  = '{8, 4};
+    real         lead;
+    real         drive_time;
+    real         stop_time;
+    int          line;
+    int          captures;
+    packet_t     answer;
+    packet_t     packet;
+    logic [31:0] status;
+
+    // zero samples, so the pulses below are the only triggers
+    sample_reset();
+    case_lines = 0;
+    smp_half   = 38.46;
+    period     = 2.0 * smp_half;
+    tx_gap_max = 0;
+    rx_ready_percent = 100;
+    captures   = 0;
+    write_register(REG_EXCH_CFG, 32'h1, CODE_ACK, "race: WRITE EXCH_CFG");
+    repeat (4) @(posedge smp_clk);
+    sample_release();
+
+    for (int attempt = 0; attempt < RACE_ATTEMPTS; attempt++) begin
+      simple_command(TYPE_START, CODE_ACK, TYPE_START, "race: START");
+
+      // first line whose STOP can leave within 5 ns after the lead
+      @(hclk_drive);
+      drive_time = $realtime;
+      line       = smp_line + 8;
+      lead       = leads[attempt % 2];
+      do begin
+        line++;
+        trigger_edge = edge_time + real'(line - edge_line) * period;
+        stop_time    = drive_time + HCLK_PERIOD * $ceil((trigger_edge + lead - drive_time) / HCLK_PERIOD);
+      end while (stop_time - trigger_edge > lead + 5.0);
+
+      pulse_line = line;
+      while ($realtime < stop_time - 1.0)
+        @(hclk_drive);
+      packet_begin(TYPE_STOP);
+      send(1'b0, 1'b1);
+      repeat (gaps[(attempt / 2) % 2])
+        @(hclk_drive);
+      packet_begin(TYPE_START);
+      send(1'b0, 1'b1);
+
+      // BUSY means the trigger was seen before STOP
+      wait_answer(answer);
+      check_status(answer, CODE_ACK, TYPE_STOP, "race: STOP");
+      wait_answer(answer);
+      if (answer.kind == TYPE_STATUS && answer.payload[7:0] == CODE_BUSY) begin
+        captures++;
+        wait_event(packet, 400000.0);
+      end
+      else begin
+        check_status(answer, CODE_ACK, TYPE_START, "race: START after STOP");
+        wait_line(smp_line + 12);
+        read_register(REG_STATUS, status);
+        if (status[3]) begin
+          simple_command(TYPE_STOP, CODE_ACK, TYPE_STOP, "race: STOP while armed");
+          continue;
+        end
+        captures++;
+        wait_event(packet, 400000.0);
+      end
+
+      if (packet.kind != TYPE_RESULT)
+        error($sformatf("race: expected RESULT, got %s", describe(packet)));
+      else if (int'(packet.payload[31:0]) != line - 2) begin
+        error($sformatf("race: RESULT has TRIG %0d, the only trigger is at line %0d", packet.payload[31:0],
+                        line));
+        break;
+      end
+    end
+    $display("race: %0d attempts, %0d captures", RACE_ATTEMPTS, captures);
+    tx_gap_max = 3;
+    rx_ready_percent = 70;
+  endtask
+
+  // overrun at 25 MS/s, a normal exchange, then the workload case just
+  // above the symbol time
   task automatic test_overrun();
+    logic [31:0] cycles;
+    real         half_ns;
     run_case("overrun");
     run_case("reset");
+
+    // A symbol period of SYMBOL_CYCLES + 64 core cycles leaves the FFT free
+    // in time, so no OVERRUN is allowed. Each up symbol then ends while the
+    // peak run of the pair before it reads the accumulators, and the results
+    // must still match.
+    read_register(REG_SYMBOL_CYCLES, cycles);
+    half_ns = real'(cycles + 64) * clk_period / 2048.0;
+    $display("overrun: workload case with smp_clk half period %0.3f ns", half_ns);
+    case_start("workload", '0, -1, half_ns);
+    case_finish();
   endtask
 
   // refused, bad and plain commands, and every register
@@ -1259,8 +1370,9 @@ module gusty_tof_tb;
     case (test_name)
       "workload",
       "offset",
+      "overrun",
       "reset_sample": watchdog_ns = 1500000.0;
-      "partial":      watchdog_ns = 2000000.0;
+      "partial":      watchdog_ns = 4000000.0;
       default:        watchdog_ns = 1000000.0;
     endcase
     $display("run %s, clk period %0.3f ns, cases from %s", test_name, clk_period, cases_path);
