@@ -178,6 +178,17 @@ module gusty_core #(
     .q     (smp_on_smp)
   );
 
+  // The port's own enable, seen back on clk, tells the sequencer when the
+  // port has stopped
+  logic smp_on_seen;
+
+  sync_2ff u_sync_smp_on_clk (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (smp_on_smp),
+    .q     (smp_on_seen)
+  );
+
   clock_gate u_cg_smp_port  (.clk(smp_clk), .en(smp_on_smp),  .test_en(test_mode), .gclk(smp_clk_gated));
   clock_gate u_cg_link_if   (.clk(hclk),    .en(out_gate_en), .test_en(test_mode), .gclk(hclk_gated));
 
@@ -411,6 +422,7 @@ module gusty_core #(
     .smp_word        (smp_word),
     .smp_pop         (smp_pop),
     .smp_rst         (!sample_up_clk),
+    .smp_on_seen     (smp_on_seen),
     .cmd_start       (cmd_start),
     .cmd_stop        (cmd_stop),
     .cmd_bist        (cmd_bist),

@@ -11,6 +11,7 @@ module seq (
   input  logic [56:0] smp_word,
   output logic        smp_pop,
   input  logic        smp_rst,
+  input  logic        smp_on_seen,
 
   input  logic        cmd_start,
   input  logic        cmd_stop,
@@ -81,10 +82,15 @@ module seq (
   localparam logic [2:0] MIX_DRAIN = 3'd7;
 
   // The sample FIFO still delivers words for a few sample periods after the
-  // port is switched off. Such a word is kept only if START comes in the
-  // cycle of its pop, so the data gate stays open this many cycles after the
-  // last word, enough for a sample clock down to about 1.8 MHz.
+  // port is switched off, so the data gate stays open this many cycles after
+  // the last word, enough for a sample clock down to about 1.8 MHz.
   localparam logic [5:0] SAMPLE_DRAIN = 6'd63;
+
+  // A START right after a STOP would otherwise take words from before the
+  // STOP, with samples missing behind them. It arms only once the port has
+  // been seen off and the FIFO has stayed empty for these cycles, which
+  // cover the FIFO's pointer synchronizer.
+  localparam logic [2:0] START_FLUSH = 3'd4;
 
   // Buffers count 0 to 2
   function automatic logic [1:0] next_buffer(input logic [1:0] buffer, input logic [1:0] step);
@@ -171,6 +177,10 @@ module seq (
   logic overrun;
   logic symbol_done;
   logic start_accepted;
+  logic start_wait;
+  logic [2:0] start_flush;
+  logic port_quiet;
+  logic arm;
 
   logic pend_valid;
   logic fft_valid;
@@ -184,7 +194,9 @@ module seq (
   assign abort          = smp_rst && !smp_rst_seen && state != IDLE;
   assign overrun        = symbol_end && (fft_valid || pend_valid) && !abort;
   assign symbol_done    = symbol_end && !overrun && !abort;
-  assign start_accepted = cmd_start && state == IDLE;
+  assign start_accepted = cmd_start && state == IDLE && !start_wait;
+  assign port_quiet     = !smp_on_seen && start_flush == 3'd0 && smp_empty && !word_valid;
+  assign arm            = (start_accepted || start_wait) && port_quiet && !cmd_stop;
 
   always_comb begin
     state_next = state;
@@ -193,7 +205,7 @@ module seq (
     end else begin
       case (state)
         IDLE: begin
-          if (cmd_start) begin
+          if (arm) begin
             state_next = ARMED;
           end
         end
@@ -256,6 +268,25 @@ module seq (
       // symbol goes to the third
       if (symbol_done) begin
         capture_buf <= next_buffer(capture_buf, 2'd2);
+      end
+    end
+  end
+
+  // START held until the port is quiet
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_wait  <= 1'b0;
+      start_flush <= 3'd0;
+    end else begin
+      if (start_accepted && !arm) begin
+        start_wait <= 1'b1;
+      end else if (arm || cmd_stop) begin
+        start_wait <= 1'b0;
+      end
+      if (smp_on_seen || !smp_empty) begin
+        start_flush <= START_FLUSH;
+      end else if (start_flush != 3'd0) begin
+        start_flush <= start_flush - 3'd1;
       end
     end
   end
@@ -573,7 +604,7 @@ module seq (
     end
   end
 
-  assign exch_running = state != IDLE || result_pending || dead
+  assign exch_running = state != IDLE || start_wait || result_pending || dead
                      || ev_result || ev_overrun || ev_aborted;
 
   // ==========================================================================
