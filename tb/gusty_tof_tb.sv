@@ -1130,15 +1130,16 @@ module gusty_tof_tb;
   endtask
 
   // STOP while armed as a trigger arrives, then START on a trailing sample.
-  // STOP leaves 35 to 45 ns before the trigger edge and START 4 or 8 hclk
-  // cycles after it, with no idle cycles and hout_ready held high. With the
-  // chip's latencies that lands STOP on the trigger's arrival in the core and
-  // START on a sample still in flight. The pulse is the only trigger, so a
-  // capture must report it.
+  // STOP leaves 35 to 45 ns or about 110 ns before the trigger edge and
+  // START 4 or 8 hclk cycles after it, with no idle cycles and hout_ready
+  // held high. With the chip's latencies that lands STOP on the trigger's
+  // arrival in the core, or START on the pop of the trigger sample, with
+  // samples still in flight. The pulse is the only trigger, so a capture must
+  // report it.
   task automatic race_stop_start();
     real         period;
     real         trigger_edge;
-    real         leads[2] = '{-45.0, -40.0};
+    real         leads[3] = '{-45.0, -40.0, -110.0};
     int          gaps[2]  = '{8, 4};
     real         lead;
     real         drive_time;
@@ -1168,7 +1169,7 @@ module gusty_tof_tb;
       @(hclk_drive);
       drive_time = $realtime;
       line       = smp_line + 8;
-      lead       = leads[attempt % 2];
+      lead       = leads[attempt % 3];
       do begin
         line++;
         trigger_edge = edge_time + real'(line - edge_line) * period;
@@ -1180,7 +1181,7 @@ module gusty_tof_tb;
         @(hclk_drive);
       packet_begin(TYPE_STOP);
       send(1'b0, 1'b1);
-      repeat (gaps[(attempt / 2) % 2])
+      repeat (gaps[(attempt / 3) % 2])
         @(hclk_drive);
       packet_begin(TYPE_START);
       send(1'b0, 1'b1);
