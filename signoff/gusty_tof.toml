@@ -121,6 +121,12 @@ scheme = "synchroniser"
 from   = ["u_core.u_seq.smp_on"]
 reason = "the smp_port gate enable passes through sync_2ff on smp_clk, so the gate never sees it change near its own edge"
 
+# The sample port's enable as the port sees it, back to the sequencer on clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_sync_smp_on.q"]
+reason = "the enable that the smp_port gate uses returns through sync_2ff on clk, so that a START waits until the port has stopped"
+
 # Gray pointers of the three FIFOs
 [[crossing]]
 scheme = "synchroniser"
