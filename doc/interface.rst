@@ -242,12 +242,11 @@ seen finishes and sends its RESULT, and one still waiting for its trigger is
 ended at once, with no result. A START is answered with ACK. A START with keep
 estimates clear sets both estimates to 0 first.
 
-A START that follows a STOP must be sent at least four sample periods after
-the STOP's ACK has arrived. The sample port turns off at the STOP, which takes
-up to three `smp_clk` edges to reach it. A START that follows more closely can
-be accepted while samples from before the STOP are still in the sample FIFO.
-A trigger among them then starts a capture that lacks the samples lost while
-the port was off, and its TRIG is wrong.
+The sample port turns off at a STOP, which takes up to three `smp_clk` edges
+to reach it. A START that comes sooner after a STOP is answered with ACK at
+once, but the exchange is armed only when the port has stopped and the
+samples from before the STOP have left the sample FIFO, so that a capture is
+always back to back. Triggers among those samples are not seen.
 
 The peak unit runs after every pair, and its estimates rotate the symbols that
 follow (spec sections 1.6 and 1.9). An exchange counts as running from the ACK of START
