@@ -230,6 +230,10 @@ check-floorplan: $(LAYOUT_DIR)/2_3_place_detail.odb
 
 picture: $(LAYOUT_DIR)/2_3_place_detail.png
 
+# The committed picture of the routed chip, reduced to 1,000 pixels
+doc/layout.png: $(FINAL_DIR)/gusty_tof.png
+	convert $< -resize 1000x1000 -colors 128 $@
+
 $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.odb flow/picture.tcl
 	$(call run,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/$*.def PICTURE_PNG=$(abspath $@) \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl,picture,$(LAYOUT_DIR)/$*.png.log)
