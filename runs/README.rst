@@ -42,4 +42,11 @@ run    date        commit   stage         WNS ns   TNS ns  hold    overflow  DRC
 012    2026-12-21  eefc814  sign-off      +1.092   0.000   +0.102  0         0      646,941     clean checkout: same figures as 011,
                                                                                                 open only mutants and record; three own
                                                                                                 checks fail on their own scripts
+013    2026-12-21  c7953fa  sign-off      +1.092   0.000   +0.102  0         0      646,941     recorded: open on mutants alone (24 of
+                                                                                                30), every own check passes
+014    2026-12-21  cdbafa9  sign-off      n/a      n/a     n/a     0         n/a    n/a         START hold in the sequencer: crossings
+                                                                                                fails on its new synchronizer, stopped
+                                                                                                during DRC
+015    2026-12-21  2f2a245  sign-off      +0.982   0.000   +0.100  0         0      646,431     recorded: open on mutants alone (25 of
+                                                                                                30), every own check passes
 =====  ==========  =======  ============  =======  ======  ======  ========  =====  ==========  ==========================================
