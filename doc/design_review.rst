@@ -58,9 +58,11 @@ DR-10  ungated flops may exceed 10%         serious   register file behind its o
                                                       gate; share counted from the    the first synthesized netlist:
                                                       first synthesis                 91.0% (run 001)
 DR-11  power windows from a symbol          minor     windows start at a symbol's     partial-load power at two
-       boundary overstate partial load                last accumulator write          window offsets: 4.78% apart
-                                                                                      against 2%, a listed miss
-                                                                                      (run 004)
+       boundary overstate partial load                last accumulator write          window offsets, one exchange
+                                                                                      apart: 0.55% against 2%
+                                                                                      (run 015; 4.94% in run 012,
+                                                                                      whose window ran past the
+                                                                                      last exchange)
 =====  ===================================  ========  ==============================  ===============================
 
 2 Second review

@@ -477,7 +477,9 @@ die                                    2,640 x 2,640 um
 This outline is fixed, and every layout from the freeze on uses it. The die
 is set by the pad ring, so the core could grow by 22 rows before the die
 would. Sign-off measured 53.7% on the routed layout of run 012, since scan,
-the clock trees and repair added 25% rather than 20%.
+the clock trees and repair added 25% rather than 20%. The one RTL change
+after the freeze, the sequencer's START hold, kept this outline, and its
+netlist plans 52.79%. Sign-off measured 53.7% again in run 015.
 
 7.2 Pads
 -------------------------------------------------------------------------------
