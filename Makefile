@@ -201,6 +201,36 @@ $(FINAL_DIR)/gusty_tof.gds: $(GDS_DIR)/merged.gds $(FINAL_DIR)/gusty_tof.def scr
 	@grep density $(GDS_DIR)/fill.log
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Views of the routed chip for integration, with the reports of the own
+# checks that go along with them. Each Liberty model is written in a session
+# of its own corner and mode.
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES   := func shift
+HANDOFF_REPORTS := power.txt gated_share.txt ir.txt ir_VDD.png ir_VSS.png port_skew.txt scan_chains.txt
+
+.PHONY: handoff
+
+handoff: $(FINAL_DIR)/gusty_tof.gds flow/views.tcl
+	@for report in $(HANDOFF_REPORTS); do \
+	  test -s $(REPORT_DIR)/$$report || { echo "handoff: no $(REPORT_DIR)/$$report (make own-checks)"; exit 1; }; \
+	done
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	@for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
+	  log=$(LAYOUT_DIR)/views_$${mode}_$$corner.log; \
+	  echo "views, $$mode at $$corner: $$log"; \
+	  $(LAYOUT_ENV) VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEWS_DIR=$(HANDOFF_DIR) \
+	    LAYOUT_IN=$(FINAL_DIR)/gusty_tof.odb $(LAYOUT) flow/views.tcl > $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \
+	  test -s $(HANDOFF_DIR)/gusty_tof_$${mode}_$$corner.lib || { echo "no model written, see $$log"; exit 1; }; \
+	done; done
+	cp $(FINAL_DIR)/gusty_tof.gds $(FINAL_DIR)/gusty_tof.def $(addprefix $(REPORT_DIR)/,$(HANDOFF_REPORTS)) $(HANDOFF_DIR)/
+	cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS
+	@ls $(HANDOFF_DIR)
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,92 @@
+===============================================================================
+gusty-tof integration notes
+===============================================================================
+
+gusty-tof is delivered as one routed chip of 2,640 x 2,640 um with a pad ring
+of 72 pads, a seal ring and density fill. These notes list the views that go
+with the GDS, how they were made and what a user of them must supply. Pins,
+packets and resets are specified in doc/interface.rst, and the pad sides and
+floorplan in sections 7 and 8 of doc/spec.rst.
+
+1 Views
+===============================================================================
+
+`make handoff` writes the views of the routed database into build/handoff,
+with a SHA256SUMS file. It needs the GDS (`make gds`) and the reports of the
+own checks (`make own-checks`), and fails if one of them is missing. The next
+table lists the files.
+
+=====================================  ==========================================
+file                                   content
+=====================================  ==========================================
+gusty_tof.gds                          layout with seal ring and fill
+gusty_tof.def                          routed database, fill cells included
+gusty_tof.lef                          abstract: die outline, signal pins and
+                                       VDD and VSS on the bond pads, every layer
+                                       blocked over the die
+gusty_tof.v                            routed netlist without fill cells and
+                                       bond pads
+gusty_tof.spef                         parasitics of every net, extracted with
+                                       the kit's nominal rules
+gusty_tof_func.sdc,                    constraints of each mode as the layout
+gusty_tof_shift.sdc                    applies them, with the board driver and
+                                       load
+gusty_tof_MODE_CORNER.lib              Liberty model of the chip for each mode
+                                       (func, shift) and corner
+                                       (slow_1p08V_125C, typ_1p20V_25C,
+                                       fast_1p32V_m40C)
+power.txt                              standard cell power of the three
+                                       workloads, SRAM power and enable counts
+gated_share.txt                        flops behind unit-level clock gates
+ir.txt, ir_VDD.png, ir_VSS.png         static IR drop and its maps
+port_skew.txt                          clock arrival at the port registers
+scan_chains.txt                        order of the flops in each scan chain
+=====================================  ==========================================
+
+2 Timing models
+===============================================================================
+
+Each Liberty model is written in a session that has loaded only its own
+corner's libraries, so that no delay of another corner can enter it. The SRAMs have no view at
+-40 C, so the fast models use their -55 C view.
+
+The models leave out the board's driving cell, which the SDC applies to
+every input (sg13g2_buf_4), because a model would count it into every arc
+from an input. The user's own driver and load then select the table entry.
+Exceptions that name a through or to point, which include the 8.0 ns bounds
+on the reset pins and on the crossings, are not carried into the model, so
+the model can be tighter than the chip.
+
+The SPEF comes from the kit's nominal extraction rules. Sign-off extracts the
+layout again at each corner, with more capacitance at the slow corner and
+less at the fast one, so the slacks of section 8 of the specification and of
+runs/ are sign-off's figures and not those of these views.
+
+3 Board conditions
+===============================================================================
+
+The chip meets its port budgets (doc/spec.rst section 8.3) with 10 pF on
+every output. The output pads are 16 mA cells whose Liberty limit is below
+10 pF (2.10 pF at the slow corner), while their delay tables reach 15 pF, so
+the models report those outputs above their limit at the board load. The
+three functional clocks are asynchronous to one another. Each domain leaves
+reset on the second rising edge of its own clock after its reset pin rises
+(doc/interface.rst section 1.2), so its clock must run for the reset to end.
+
+4 Test
+===============================================================================
+
+In test mode (`test_mode` high) every flop is clocked by `scan_clk` at up to
+25 MHz, and the resets pass straight to the flops. With `scan_en` high the
+eight chains shift from `hin_data[7:0]` to `hout_data[7:0]`. scan_chains.txt
+gives the flops of each chain in shift order, which a pattern generator
+needs. The chains hold 582 or 583 flops each in run 015. Memory BIST is
+started over the host link with the BIST command and runs March C- on all 11
+SRAMs. Its result is the BIST_DONE status packet.
+
+5 Status
+===============================================================================
+
+The chip is not signed off, as the README states. Its last whole sign-off
+run (run 015) passed every check but mutants. The views above are made from
+the database of such a run and carry no figure of their own.
