@@ -366,7 +366,7 @@ ci-model:
 	python3 -m pytest -q model/
 
 ci-bench:
-	signoff run signoff/gusty_tof.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out build/signoff/ci
+	signoff run signoff/gusty_tof.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci
 
 # The placed layout is held to its constraints, macros and supplies, and its
 # netlist is written for the equivalence step
