@@ -49,4 +49,7 @@ run    date        commit   stage         WNS ns   TNS ns  hold    overflow  DRC
                                                                                                 during DRC
 015    2026-12-21  2f2a245  sign-off      +0.982   0.000   +0.100  0         0      646,431     recorded: open on mutants alone (25 of
                                                                                                 30), every own check passes
+016    2026-12-21  2f2a245  DRC windows   n/a      n/a     n/a     n/a       0      n/a         NW.b1 in rows A2 and B1 seen only on
+                                                                                                sign-off's reduced SRAMs, none in the
+                                                                                                GDS of run 015
 =====  ==========  =======  ============  =======  ======  ======  ========  =====  ==========  ==========================================
