@@ -21,9 +21,9 @@ file                                   content
 =====================================  ==========================================
 gusty_tof.gds                          layout with seal ring and fill
 gusty_tof.def                          routed database, fill cells included
-gusty_tof.lef                          abstract: die outline, signal pins and
-                                       VDD and VSS on the bond pads, every layer
-                                       blocked over the die
+gusty_tof.lef                          abstract: die outline, signal and
+                                       supply pins on the bond pads, every
+                                       layer blocked over the die
 gusty_tof.v                            routed netlist without fill cells and
                                        bond pads
 gusty_tof.spef                         parasitics of every net, extracted with
@@ -42,6 +42,11 @@ ir.txt, ir_VDD.png, ir_VSS.png         static IR drop and its maps
 port_skew.txt                          clock arrival at the port registers
 scan_chains.txt                        order of the flops in each scan chain
 =====================================  ==========================================
+
+In the abstract each signal pin is the Metal5 shape of its bond pad, since
+signal routing ends at Metal5, and each supply pin (VDD, VSS, IOVDD, IOVSS)
+is the TopMetal2 shape. Every bond pad carries the whole metal stack, so
+both are bonded on the same opening.
 
 2 Timing models
 ===============================================================================
