@@ -45,8 +45,8 @@ scan_chains.txt                        order of the flops in each scan chain
 
 In the abstract each signal pin is the Metal5 shape of its bond pad, since
 signal routing ends at Metal5, and each supply pin (VDD, VSS, IOVDD, IOVSS)
-is the TopMetal2 shape. Every bond pad carries the whole metal stack, so
-both are bonded on the same opening.
+is the TopMetal2 shape. Every bond pad carries the whole metal stack, so a
+signal pad is bonded on its TopMetal2 opening like a supply pad.
 
 2 Timing models
 ===============================================================================
