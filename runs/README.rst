@@ -52,4 +52,7 @@ run    date        commit   stage         WNS ns   TNS ns  hold    overflow  DRC
 016    2026-12-21  2f2a245  DRC windows   n/a      n/a     n/a     n/a       0      n/a         NW.b1 in rows A2 and B1 seen only on
                                                                                                 sign-off's reduced SRAMs, none in the
                                                                                                 GDS of run 015
+017    2026-12-21  9b5b9e4  sign-off      +0.982   0.000   +0.100  0         0      646,431     clean checkout: same DEF as 015, record
+                                                                                                passes, open on mutants alone; hand-off
+                                                                                                views in 24 s
 =====  ==========  =======  ============  =======  ======  ======  ========  =====  ==========  ==========================================
