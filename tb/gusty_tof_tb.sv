@@ -44,7 +44,7 @@ module gusty_tof_tb;
   localparam int          MAX_LINES      = 65536;
   localparam int          BIST_CYCLES    = 10 * 512;
   localparam logic [31:0] CONTINUOUS     = 32'h0000_0010;
-  localparam int          RACE_ATTEMPTS  = 32;
+  localparam int          RACE_ATTEMPTS  = 40;
 
   typedef struct packed {
     logic [7:0]   kind;
@@ -1134,13 +1134,16 @@ module gusty_tof_tb;
   // START 4 or 8 hclk cycles after it, with no idle cycles and hout_ready
   // held high. With the chip's latencies that lands STOP on the trigger's
   // arrival in the core, or START on the pop of the trigger sample, with
-  // samples still in flight. The pulse is the only trigger, so a capture must
-  // report it.
+  // samples still in flight. The last 8 attempts send STOP about 150 ns
+  // ahead of the edge and START right behind it. A sequencer that armed on a
+  // sample popped in START's own cycle reported a TRIG two samples late in
+  // them. The pulse is the only trigger, so a capture must report it.
   task automatic race_stop_start();
     real         period;
     real         trigger_edge;
     real         leads[3] = '{-45.0, -40.0, -110.0};
     int          gaps[2]  = '{8, 4};
+    int          gap;
     real         lead;
     real         drive_time;
     real         stop_time;
@@ -1169,7 +1172,8 @@ module gusty_tof_tb;
       @(hclk_drive);
       drive_time = $realtime;
       line       = smp_line + 8;
-      lead       = leads[attempt % 3];
+      lead       = attempt < 32 ? leads[attempt % 3] : -150.0;
+      gap        = attempt < 32 ? gaps[(attempt / 3) % 2] : 0;
       do begin
         line++;
         trigger_edge = edge_time + real'(line - edge_line) * period;
@@ -1181,7 +1185,7 @@ module gusty_tof_tb;
         @(hclk_drive);
       packet_begin(TYPE_STOP);
       send(1'b0, 1'b1);
-      repeat (gaps[(attempt / 3) % 2])
+      repeat (gap)
         @(hclk_drive);
       packet_begin(TYPE_START);
       send(1'b0, 1'b1);
