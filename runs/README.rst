@@ -55,4 +55,6 @@ run    date        commit   stage         WNS ns   TNS ns  hold    overflow  DRC
 017    2026-12-21  9b5b9e4  sign-off      +0.982   0.000   +0.100  0         0      646,431     clean checkout: same DEF as 015, record
                                                                                                 passes, open on mutants alone; hand-off
                                                                                                 views in 24 s
+018    2026-12-21  153981e  bench         n/a      n/a     n/a     n/a       n/a    n/a         STOP/START race with no gap fails on the
+                                                                                                RTL before 7d8a344 and passes now
 =====  ==========  =======  ============  =======  ======  ======  ========  =====  ==========  ==========================================
