@@ -28,5 +28,14 @@ trigger run fails on the RTL before 7d8a344 and passes on the current RTL:
                      BENCH PASS
 
 The trigger run takes 0.8 s of simulation with them. Sign-off's bench,
-gate-level, coverage and mutant checks were run again on the layout of run
-017 with the new bench.
+gate-level, coverage and mutant checks were run again with the new bench on
+the netlists of run 017:
+
+    PASS  coverage     3 of 3 items passed, 51 s
+    PASS  bench        18 of 18 items passed, 52 s
+    PASS  gatesim      24 of 24 items passed, 185 s
+    OPEN  mutants      1 of 2 items passed, 343 s
+
+Mutants stay at 25 of 30 over all modules and 16 of 20 in control logic,
+with the survivors of run 015. The layout checks were not run again, since
+the bench does not enter the layout.
