@@ -37,5 +37,5 @@ the netlists of run 017:
     OPEN  mutants      1 of 2 items passed, 343 s
 
 Mutants stay at 25 of 30 over all modules and 16 of 20 in control logic,
-with the survivors of run 015. The layout checks were not run again, since
-the bench does not enter the layout.
+with the survivors of run 015. The layout checks were not run again. Of the
+bench, they read only the workload run, for power, which did not change.
