@@ -57,4 +57,6 @@ run    date        commit   stage         WNS ns   TNS ns  hold    overflow  DRC
                                                                                                 views in 24 s
 018    2026-12-21  153981e  bench         n/a      n/a     n/a     n/a       n/a    n/a         STOP/START race with no gap fails on the
                                                                                                 RTL before 7d8a344 and passes now
+019    2026-12-21  76639bc  sign-off      +0.982   0.000   +0.100  0         0      646,431     clean checkout with the new race: same
+                                                                                                DEF and figures, open on mutants alone
 =====  ==========  =======  ============  =======  ======  ======  ========  =====  ==========  ==========================================
