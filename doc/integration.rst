@@ -93,5 +93,5 @@ SRAMs. Its result is the BIST_DONE status packet.
 ===============================================================================
 
 The chip is not signed off, as the README states. Its last whole sign-off
-run (run 015) passed every check but mutants. The views above are made from
+run (run 019) passed every check but mutants. The views above are made from
 the database of such a run and carry no figure of their own.
