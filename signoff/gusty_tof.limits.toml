@@ -5,6 +5,7 @@ kit   = "ihp-sg13g2"
 cells = 64000                     # ceiling: twice the planned 32,000 cells
 
 [limits]
+size_ratio  = 1.0                 # the ceiling above is the whole allowance
 ir_drop_pct = 1.6                 # 2% per rail at 1.25 times full-load power, taken at full-load power
 
 [routing]
@@ -109,3 +110,7 @@ load_ff = 10000
 [[goal]]
 figure = "bench_symbol_cycles"    # FIGURE symbol_cycles of the full-load workload
 max    = 6500
+
+[[goal]]
+figure = "die_area_um2"           # outline fixed at RTL freeze: 2,640 x 2,640 um, core 53%
+max    = 6969600
