@@ -22,6 +22,13 @@ GATE_SIM          := poppy sim -f {files} --top {top} --timescale 1ns/1ps -nospe
 GATE_SIM_RANDOM   := -initreg random:{seed}
 GATE_SIM_ACTIVITY := --activity {saif} --activity-scope {scope} --activity-from {from_ps} -timeout {to_ps}
 
+# Chip testbench on the RTL
+BENCH_SIM := poppy sim -f {files} --top {top} --timescale 1ns/1ps -nospecify --threads 1 --seed {seed} {plusargs}
+
 # Equivalence of a layout netlist with the RTL, set by the environment that
 # the Makefile's ci-equivalence step gives
 EQUIVALENCE := bash tools/equiv.sh
+
+# Proofs that mutated modules equal the RTL, run where sign-off's own proof
+# gives no answer
+MUTANT_PROOFS := bash tools/mutant_proofs.sh
