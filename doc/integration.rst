@@ -70,13 +70,45 @@ runs/ are sign-off's figures and not those of these views.
 3 Board conditions
 ===============================================================================
 
-The chip meets its port budgets (doc/spec.rst section 8.3) with 10 pF on
-every output. The output pads are 16 mA cells whose Liberty limit is below
-10 pF (2.10 pF at the slow corner), while their delay tables reach 15 pF, so
-the models report those outputs above their limit at the board load. The
-three functional clocks are asynchronous to one another. Each domain leaves
-reset on the second rising edge of its own clock after its reset pin rises
-(doc/interface.rst section 1.2), so its clock must run for the reset to end.
+The chip meets its port budgets (doc/spec.rst section 8.3) under the board
+conditions of its constraints, which the next table lists.
+
+==================================  ===========================================
+condition                           value
+==================================  ===========================================
+load on every output                10 pF
+I/O supply (IOVDD)                  3.3 V, timed from 3.0 to 3.6 V
+core supply (VDD)                   1.2 V, timed from 1.08 to 1.32 V
+driver on every input               a sg13g2_buf_4 cell
+edge at the input pads, 10% to 90%  0.53 ns slow, 0.34 ns typical, 0.22 ns
+                                    fast
+I/O supply pads                     9 IOVDD and 9 IOVSS
+==================================  ===========================================
+
+The constraints set no input transition of their own. The edge in the table
+is that of the sg13g2_buf_4 on the `hclk` pad of the routed layout. The input
+pad's tables cover edges from 0.12 to 3.5 ns, but the input budgets of
+doc/interface.rst section 1.2 are timed with the edge of the buf_4, and a
+slower edge adds delay in the input pads.
+
+The outputs are 16 mA cells whose Liberty limit is below 10 pF (2.10 pF at the
+slow corner). That limit is the load at which the library's transition rule of
+1.2 ns is reached, and 10 pF lies inside the cells' delay tables, as
+doc/spec.rst section 7.5 derives. The models therefore report those outputs
+above their limit at the board load.
+
+When all ten outputs switch together at the fast corner, they draw up to
+255 mA from IOVDD and 0.36 nC per edge, and 10.3 mA on average when each
+toggles every `hclk` cycle. Four of the nine pairs of I/O supply pads lie
+beside the outputs, on the south side and at its two corners. Bonded with
+up to 5.3 nH each, they keep ground bounce within 0.4 V. Each 10 nF of
+decoupling at the IOVDD pins drops by 36 mV per such edge.
+
+The three functional clocks are asynchronous to one another. Each domain
+leaves reset on the second rising edge of its own clock after its reset pin
+rises (doc/interface.rst section 1.2), so its clock must run for the reset to
+end. A reset pin may be pulsed while its clock is stopped, as doc/interface.rst
+section 5.1 describes.
 
 4 Test
 ===============================================================================

@@ -534,6 +534,124 @@ from the 12 core supply pads, and Metal5 straps over the SRAMs join their
 VDD!, VDDARRAY! and VSS! pins on Metal4. The static drop must stay within 2%
 per rail at 1.25 times full-load power, which is 1.6% at full-load power.
 
+7.5 Output pads at the board load
+-------------------------------------------------------------------------------
+
+Each of the ten outputs (hout_data[7:0], hout_valid and hin_ready) drives
+10 pF on the board through a sg13g2_IOPadOut16mA cell. The kit gives this cell
+a max_capacitance of 2.10 pF at the slow corner, 4.21 pF typical and 6.50 pF
+fast. These are the loads at which its output transition reaches 1.2 ns, the
+library's default max_transition, while its delay and transition tables are
+characterized from 1 to 15 pF. The 10 pF load therefore lies inside the tables
+and is interpolated, not extrapolated. The tables of the 4 mA cell end at
+10 pF, and those of the 30 mA cell run from 2 to 30 pF. All three cover input
+transitions from 0.02 to 2.5 ns.
+
+The figures below come from the kit's IO Liberty at each corner
+(sg13g2_io_slow_1p08V_3p0V_125C, sg13g2_io_typ_1p2V_3p3V_25C and
+sg13g2_io_fast_1p32V_3p6V_m40C) and from the routed database of run 019 with
+sign-off's extraction at each corner. The core drives the pads' c2p pins with
+a transition of at most 0.58 ns at the slow corner, 0.36 ns typical and
+0.23 ns fast (on hout_data[6]), and the tables are read there. Delay and
+transition are the worse of rise and fall, with the transition taken from 10%
+to 90% of IOVDD. Clock-to-out is the latest of the ten outputs after the
+rising edge of `hclk`. It is timed with the board driver of the constraints on
+the `hclk` pin and their 5% late derate, with each pad cell put in place of
+the 16 mA cell in turn. The budget is the 12 ns of doc/interface.rst
+section 1.2.
+
+The next table gives the slow corner (1.08 V core, 3.0 V I/O, 125 C).
+
+====================  =======  ==========  ============  ======  ========
+pad                   delay    transition  clock-to-out  budget  margin
+====================  =======  ==========  ============  ======  ========
+sg13g2_IOPadOut4mA    8.85 ns  14.17 ns    12.12 ns      12 ns   -0.12 ns
+sg13g2_IOPadOut16mA   4.49 ns  3.75 ns     7.53 ns       12 ns   4.47 ns
+sg13g2_IOPadOut30mA   4.33 ns  2.55 ns     7.37 ns       12 ns   4.63 ns
+====================  =======  ==========  ============  ======  ========
+
+The next table gives the typical corner (1.2 V core, 3.3 V I/O, 25 C).
+
+====================  =======  ==========  ============  ======  ========
+pad                   delay    transition  clock-to-out  budget  margin
+====================  =======  ==========  ============  ======  ========
+sg13g2_IOPadOut4mA    5.53 ns  9.19 ns     7.58 ns       12 ns   4.42 ns
+sg13g2_IOPadOut16mA   2.72 ns  2.45 ns     4.63 ns       12 ns   7.37 ns
+sg13g2_IOPadOut30mA   2.65 ns  1.67 ns     4.56 ns       12 ns   7.44 ns
+====================  =======  ==========  ============  ======  ========
+
+The next table gives the fast corner (1.32 V core, 3.6 V I/O, -40 C).
+
+====================  =======  ==========  ============  ======  ========
+pad                   delay    transition  clock-to-out  budget  margin
+====================  =======  ==========  ============  ======  ========
+sg13g2_IOPadOut4mA    3.81 ns  6.43 ns     5.18 ns       12 ns   6.82 ns
+sg13g2_IOPadOut16mA   1.89 ns  1.73 ns     3.17 ns       12 ns   8.83 ns
+sg13g2_IOPadOut30mA   1.88 ns  1.22 ns     3.15 ns       12 ns   8.85 ns
+====================  =======  ==========  ============  ======  ========
+
+With the 16 mA cell at the slow corner, the 7.53 ns are made up of 0.30 ns in
+the board driver on `hclk`, 1.58 ns through the `hclk` pad and clock tree,
+0.41 ns from clock to Q, 0.54 ns through the scan output mux and its wire and
+4.71 ns in the pad. Sign-off's slack on these outputs is the margin less the
+0.26 ns of setup uncertainty, which is 4.21 ns at the slow corner.
+
+Neither this specification nor doc/interface.rst limits the transition of an
+output. At the slow corner the 3.75 ns edge of the 16 mA cell, taken as a
+linear ramp, reaches 90% of IOVDD 1.9 ns after its midpoint, at 9.4 ns, still
+inside the budget. The constraints set a minimum output delay of 0 ns, so the
+board's hold time after the edge is taken as zero. The earliest output change
+is 2.38 ns after the rising edge of `hclk` (hin_ready at the fast corner),
+which sign-off reports as a hold slack of 2.33 ns. The 30 mA cell would move
+it to 2.34 ns.
+
+The ring has nine IOVDD and nine IOVSS pads (section 7.2), which share the
+ring's I/O supply rails through every pad, filler and corner cell. Four of
+these pairs lie within about 1 mm of the outputs along the ring, namely the
+two pairs of the south side and the first pair of the west and of the east
+side, beside the south corners. The kit states no current limit for an I/O
+supply pad, in its IO Liberty or in its IO documents. The next table derives
+the load of the ten outputs switching together at the fast corner, where the
+edges are fastest.
+
+===========================================================  ==============
+quantity                                                     value
+===========================================================  ==============
+IOVDD                                                        3.6 V
+output edge at 10 pF, 10% to 90%                             1.61 ns fall,
+                                                             1.73 ns rise
+current per output, C dV/dt over the edge                    17.8 mA
+peak current per output, kit's drive-strength simulation     25.5 mA
+peak current of ten outputs                                  255 mA
+average current of ten outputs, each toggling every cycle    10.3 mA
+rate of change of ten outputs                                0.30 A/ns
+inductance per supply pad (assumed)                          3 nH
+noise budget (assumed)                                       0.4 V
+supply pairs needed                                          3
+ground bounce on the four nearby pairs                       0.23 V
+ground bounce on the two south pairs alone                   0.46 V
+===========================================================  ==============
+
+The drive-strength simulation is the kit's own (DriveStrengthSim in its IO
+documents), which gives 24.5 mA sink and 25.5 mA source for the 16 mA cell at
+its fast corner. The average counts 0.90 mA per output for 10 pF charged to
+3.6 V at 25 MHz, and 0.13 mA from the internal energy that the fast Liberty
+gives the cell on IOVDD. The rate of change assumes that each output's current
+reaches its peak within half of its edge. The inductance is that of a 3 mm
+bond wire at 1 nH/mm, with no package lead or board added. The noise budget is
+the low-level noise margin of 3.3 V LVCMOS, a VIL of 0.8 V less a VOL of
+0.4 V. Ground bounce is L di/dt shared among the pads of one kind, so three
+pairs hold it to 0.30 V. The 30 mA cell would draw 48 mA per output with
+edges of 1.2 ns, for 0.81 A/ns. It would need seven pairs and would reach
+0.61 V on the four nearby ones.
+
+The 16 mA cell is kept. It meets the budget with at least 4.47 ns of margin at
+every corner, and the four nearby pairs of I/O supply pads exceed the three
+that its outputs need. The 30 mA cell would gain 0.17 ns at the slow corner
+and break the noise budget unless supply pads were added. The 4 mA cell misses
+the budget by 0.12 ns at the slow corner. Sign-off exempts these ten pad
+pins from the Liberty capacitance limit for the reasons given here.
+
 8 Timing budgets
 ===============================================================================
 

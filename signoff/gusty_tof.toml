@@ -89,7 +89,7 @@ input_ns = [2.0, 10.0]
 
 [[timing.macro_pin]]
 name   = ["u_pad_hout_valid/pad", "u_pad_hin_ready/pad", "u_pad_hout_data*/pad"]
-reason = "each sg13g2_IOPadOut16mA drives the 10 pF board load of the specification; its delay tables reach 15 pF, while its Liberty max_capacitance is 2.10 pF at the slow corner, 4.21 pF typical and 6.50 pF fast"
+reason = "each sg13g2_IOPadOut16mA drives the 10 pF board load, inside its delay tables (1 to 15 pF); its Liberty max_capacitance (2.10 pF slow, 4.21 pF typical, 6.50 pF fast) is only where the library default 1.2 ns transition is reached, and at 10 pF the outputs meet the 12 ns clock-to-out budget with 4.47 ns to spare at the slow corner, with enough I/O supply pads beside them (doc/spec.rst section 7.5)"
 
 # Crossings
 
