@@ -235,7 +235,8 @@ handoff: $(FINAL_DIR)/gusty_tof.gds flow/views.tcl
 # ----------------------------------------------------------------------------
 
 # The configuration reads the default build folder. Every check runs, and the
-# own checks and the scan shift run after it even where it failed. Make runs
+# own checks, the scan shift and the mutant proofs run after it even where it
+# failed. Make runs
 # a line that calls $(MAKE) even under -n, so the sign-off command keeps a
 # line of its own, and a preview never starts it.
 SIGNOFF_JOBS   ?= $(THREADS)
@@ -248,6 +249,7 @@ signoff: $(FINAL_DIR)/gusty_tof.gds $(FINAL_DIR)/gusty_tof.png
 	signoff run signoff/gusty_tof.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory own-checks || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory scan-shift || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory mutant-proofs || touch $(SIGNOFF_FAILED)
 	@test ! -e $(SIGNOFF_FAILED)
 
 # ----------------------------------------------------------------------------
@@ -325,6 +327,12 @@ ir-map:
 	IR_DEF=$(CHECK_DEF) IR_SPEF="$(CHECK_SPEF)" IR_SAIF=$(CHECK_DIR)/power/full.pin.saif IR_OUT=$(REPORT_DIR) \
 	  IR_LIMITS=signoff/gusty_tof.limits.toml QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/ir_map.tcl
+
+# Mutated modules proved equal to the RTL, or found different, as listed in
+# tests/mutants/proofs.txt
+.PHONY: mutant-proofs
+mutant-proofs:
+	MUTANT_DIR=$(BUILD)/mutant_proofs DATA_WIDTH=$(DATA_WIDTH) MUTANT_THREADS=$(THREADS) $(MUTANT_PROOFS)
 
 # Each check must reject a missing or bad input
 own-checks-inputs:
