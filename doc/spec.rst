@@ -428,7 +428,9 @@ of all flops are behind a unit-level gate. The power workloads are 40,000 core
 cycles each, from a symbol's last accumulator write in steady state: full load
 (continuous exchanges at 13 MS/s), partial load (3.25 MS/s) and idle. Standard
 cell power at idle must be at most 15% and at partial load at most 45% of full
-load. SRAM power and each SRAM's enable count are reported apart.
+load. SRAM power is reported apart, with each SRAM's enable, write and read cycles
+in each workload counted at its clock edges, and every enable must be a write
+or a read.
 
 6 Test
 ===============================================================================

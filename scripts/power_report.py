@@ -25,6 +25,10 @@ KIT_MODELS   = ["sg13g2_stdcell/verilog/sg13g2_udp.v",
                 "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
                 "sg13g2_io/verilog/sg13g2_io.v",
                 "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+PROBE        = "tests/ownchecks/sram_probe.sv"
+LOADS        = ["full", "partial", "partial_early", "idle"]
+LABELS       = {"full": "full load", "partial": "partial load", "partial_early": "partial, early",
+                "idle": "idle"}
 
 
 class CheckError(Exception):
@@ -224,27 +228,185 @@ def memory_name(instance):
 
 
 # ----------------------------------------------------------------------------
+# SRAM accesses
+# ----------------------------------------------------------------------------
+
+ACCESS_LINE = re.compile(r"SRAM (\S+)\.u_macro\.probe from (\d+) to (\d+) edges (\d+) enables (\d+) "
+                         r"writes (\d+) reads (\d+) others (\d+) unknown (\d+) raced (\d+) bist (\d+)\s*$")
+ACCESS_KEYS = ["from", "to", "edges", "enables", "writes", "reads", "others", "unknown", "raced", "bist"]
+
+BUFFERS      = ["u_buf0_b0", "u_buf0_b1", "u_buf1_b0", "u_buf1_b1", "u_buf2_b0", "u_buf2_b1"]
+ACCUMULATORS = ["u_acc_up_b0", "u_acc_up_b1", "u_acc_dn_b0", "u_acc_dn_b1"]
+
+# Readers of each SRAM, with the assertions that show a read is used
+READERS = [
+    ("u_buf0_b0 to u_buf2_b1", BUFFERS, "FFT",
+     [("fft.sv", "a_bank_read_used")], "partly"),
+    ("u_acc_up_b0 to u_acc_dn_b1", ACCUMULATORS, "accumulator update",
+     [("accum.sv", "a_read_used")], "yes"),
+    ("u_acc_up_b0 to u_acc_dn_b1", ACCUMULATORS, "peak unit",
+     [("accum.sv", "a_peak_when_idle"), ("peak.sv", "a_data_while_scanning")], "partly"),
+    ("u_twiddle", ["u_twiddle"], "FFT",
+     [("fft.sv", "a_twiddle_read_used")], "partly"),
+    ("all 11", BUFFERS + ACCUMULATORS + ["u_twiddle"], "host READ", [], "none read"),
+    ("all 11", BUFFERS + ACCUMULATORS + ["u_twiddle"], "memory BIST", [], "no"),
+]
+
+READ_WEAKNESSES = [
+    "a_bank_read_used keeps buffer reads on the banks of the FFT's read buffer, and a_twiddle_read_used",
+    "keeps twiddle reads inside an FFT run. Neither ties a read to the operand or twiddle register that",
+    "takes its word two cycles later.",
+    "a_read_used ties every accumulator update read to the adder stage of its bank. For peak reads,",
+    "a_peak_when_idle and a_data_while_scanning only show that they come with no bin in flight and that",
+    "their words return while the peak unit scans.",
+    "A host READ returns a register and never reads a memory.",
+    "The March C- reads of the BIST port have no assertion of use. They never occur in these workloads,",
+    "where the BIST column below must stay 0.",
+]
+
+
+def reader_table(memories, rtl):
+    lines = ["SRAM readers and the assertions that show their reads used", "",
+             f"{'memories':<28}{'reader':<20}{'assertion':<36}shown"]
+    failures = []
+    for group, names, reader, assertions, shown in READERS:
+        cells = [f"{file} {name}" for file, name in assertions] or ["none"]
+        lines.append(f"{group:<28}{reader:<20}{cells[0]:<36}{shown}")
+        lines += [f"{'':<48}{cell}" for cell in cells[1:]]
+        for file, name in assertions:
+            try:
+                source = open(os.path.join(rtl, file)).read()
+            except OSError as error:
+                failures.append(f"cannot read {rtl}/{file}: {error}")
+                continue
+            if not re.search(rf"^\s*{name}\s*:\s*assert\s+property\b", source, re.M):
+                failures.append(f"{name} is not an assertion in {rtl}/{file}")
+    uncovered = sorted(set(memories) - {name for _, names, _, assertions, _ in READERS if assertions
+                                        for name in names})
+    if uncovered:
+        failures.append(f"no reader listed for {', '.join(uncovered)}")
+    lines += ["", "Weaknesses:"] + ["  " + line for line in READ_WEAKNESSES]
+    return lines, failures
+
+
+def access_counts(log, memories):
+    """Probe counts by memory, and the problems found in the log."""
+    counts = {}
+    problems = []
+    for line in log.splitlines():
+        if not line.startswith("SRAM "):
+            continue
+        match = ACCESS_LINE.match(line)
+        if not match:
+            problems.append(f"unparsed probe line: {line.strip()[:80]}")
+            continue
+        memory = match.group(1).split(".")[-1]
+        if memory in counts:
+            problems.append(f"{memory} counted twice")
+        counts[memory] = dict(zip(ACCESS_KEYS, (int(value) for value in match.groups()[1:])))
+    for memory in sorted(set(counts) - set(memories)):
+        problems.append(f"counts for {memory}, which is no SRAM of the netlist")
+    for memory in sorted(set(memories) - set(counts)):
+        problems.append(f"no counts for {memory}")
+    return counts, problems
+
+
+def access_check(work, windows_ps, saif_enables, memories):
+    """Edge counts of each window against the access rules and the activity file."""
+    lines = ["SRAM accesses at A_CLK rising edges, pins as they stood before the edge", "",
+             "The activity column is the time A_MEN is high in the activity file, in simulated clk periods.",
+             "It lies within one cycle of the enabled edges, because the window cuts a cycle at each end.", "",
+             f"{'workload':<16}{'memory':<14}{'edges':>8}{'enables':>9}{'activity':>10}{'writes':>8}"
+             f"{'reads':>8}{'neither':>9}{'BIST':>6}  enables = writes + reads"]
+    failures = {"sram_access": [], "sram_enables": [], "sram_bist": []}
+    for load in ("full", "partial", "idle"):
+        if load not in windows_ps:
+            failures["sram_access"].append(f"no window for the {LABELS[load]} workload")
+    for load in [load for load in LOADS if load in windows_ps]:
+        log_path = os.path.join(work, f"{load}.activity.log")
+        try:
+            log = open(log_path).read()
+        except OSError as error:
+            failures["sram_access"].append(f"{load}: cannot read {log_path}: {error}")
+            continue
+        counts, problems = access_counts(log, memories)
+        failures["sram_access"] += [f"{load}: {problem}" for problem in problems]
+        for memory in sorted(memories):
+            if memory not in counts:
+                lines.append(f"{LABELS[load]:<16}{memory:<14}{'-':>8}")
+                continue
+            count = counts[memory]
+            neither = count["enables"] - count["writes"] - count["reads"]
+            activity = saif_enables.get(load, {}).get(memory)
+            shown = "-" if activity is None else f"{activity:.2f}"
+            lines.append(f"{LABELS[load]:<16}{memory:<14}{count['edges']:>8}{count['enables']:>9}"
+                         f"{shown:>10}{count['writes']:>8}{count['reads']:>8}"
+                         f"{neither:>9}{count['bist']:>6}  {'yes' if neither == 0 else 'NO'}")
+            if [count["from"], count["to"]] != list(windows_ps[load]):
+                failures["sram_access"].append(f"{load}: {memory} counted over {count['from']} to "
+                                               f"{count['to']} ps, not the window")
+            if neither:
+                failures["sram_access"].append(f"{load}: {memory} has {neither} enables that are neither "
+                                               f"a write nor a read")
+            if count["unknown"] or count["raced"]:
+                failures["sram_access"].append(f"{load}: {memory} has {count['unknown']} edges with unknown "
+                                               f"pins and {count['raced']} with pins changing at the edge")
+            if activity is None:
+                failures["sram_enables"].append(f"{load}: no activity-file enable count for {memory}")
+            elif abs(activity - count["enables"]) >= 1:
+                failures["sram_enables"].append(f"{load}: {memory} has {count['enables']} enabled edges "
+                                                f"and {activity:.2f} enabled cycles in the activity file")
+            if count["bist"]:
+                failures["sram_bist"].append(f"{load}: {memory} has {count['bist']} BIST-port edges")
+        lines.append("")
+    return lines[:-1], failures
+
+
+def access_verdicts(failures, reader_failures):
+    passes = {"sram_access": "every enable of every SRAM in every window is a write or a read",
+              "sram_enables": "enabled edges lie within one cycle of A_MEN's time high",
+              "sram_bist": "no BIST-port edge in the functional workloads",
+              "read_asserts": "every assertion of the reader table is in rtl/"}
+    failures = dict(failures, read_asserts=reader_failures)
+    lines = []
+    verdicts = []
+    for name, text in passes.items():
+        if failures[name]:
+            lines += [f"FAIL  {name:<16} {problem}" for problem in failures[name]]
+            verdicts.append("FAIL")
+        else:
+            lines.append(f"PASS  {name:<16} {text}")
+            verdicts.append("PASS")
+    return lines, verdicts
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
 def main():
     parser = argparse.ArgumentParser(description="workload power of the layout netlist")
-    parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("--def", dest="layout")
     parser.add_argument("--spef", default="")
     parser.add_argument("--sdc", default="constraints/func.sdc")
     parser.add_argument("--work", required=True)
     parser.add_argument("--report", required=True)
-    parser.add_argument("--simulator", required=True, help="command template, fields in braces")
+    parser.add_argument("--simulator", help="command template, fields in braces")
     parser.add_argument("--random-start", default="", help="template added for a random register start")
-    parser.add_argument("--activity", required=True, help="template added for an activity window")
+    parser.add_argument("--activity", help="template added for an activity window")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--reuse", action="store_true", help="keep simulations already in --work")
+    parser.add_argument("--access-only", action="store_true",
+                        help="check the SRAM accesses of the runs in --work alone")
+    parser.add_argument("--rtl", default="rtl", help="folder of the assertions that the reader table names")
     args = parser.parse_args()
+    if not args.access_only and None in (args.layout, args.simulator, args.activity):
+        parser.error("--def, --simulator and --activity are needed unless --access-only is given")
 
     try:
-        lines, verdicts = run(args)
+        lines, verdicts = access_only(args.work, args.rtl) if args.access_only else run(args)
     except CheckError as error:
         lines, verdicts = [f"FAIL  power  {error}"], ["FAIL"]
     os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
@@ -252,6 +414,19 @@ def main():
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
     return 0 if all(verdict == "PASS" for verdict in verdicts) else 1
+
+
+def access_only(work, rtl):
+    """The SRAM access checks of an earlier run, from its logs and access.json."""
+    try:
+        record = json.load(open(os.path.join(work, "access.json")))
+        windows_ps, saif_enables, memories = record["windows_ps"], record["saif_enables"], record["memories"]
+    except (OSError, ValueError, KeyError) as error:
+        raise CheckError(f"no access record in {work}: {error}")
+    table, reader_failures = reader_table(memories, rtl)
+    access, failures = access_check(work, windows_ps, saif_enables, memories)
+    checks, verdicts = access_verdicts(failures, reader_failures)
+    return [f"SRAM accesses of the runs in {work}", ""] + table + [""] + access + [""] + checks, verdicts
 
 
 def run(args):
@@ -289,7 +464,7 @@ def run(args):
     models = [os.path.join(kit, model) for model in KIT_MODELS]
     models += sorted({os.path.join(kit, "sg13g2_sram", "verilog", cell + ".v")
                       for cell, _ in netlist.instances.values() if cell.startswith("RM_IHPSG13_")})
-    sources = models + [netlist_path] + [os.path.abspath(path) for path in bench["files"]]
+    sources = models + [netlist_path, os.path.abspath(PROBE)] + [os.path.abspath(path) for path in bench["files"]]
     for path in sources:
         if not os.access(path, os.R_OK):
             raise CheckError(f"no readable simulation source {path}")
@@ -350,6 +525,7 @@ def run(args):
                 continue
             extra = args.activity.format(saif=saif, scope=SCOPE, from_ps=round(start * 1000),
                                          to_ps=round(end * 1000))
+            extra += f" +sram_from_ps={round(start * 1000)} +sram_to_ps={round(end * 1000)}"
             jobs[load] = pool.submit(simulate, command(tests[load], extra), log_path)
         for load, job in jobs.items():
             job.result()
@@ -371,13 +547,29 @@ def run(args):
             raise CheckError(f"{load}: activity covers {duration} ps, the window {(end - start) * 1000:.0f} ps")
         pin_saif = os.path.join(work, f"{load}.pin.saif")
         pins = write_pin_saif(pin_saif, netlist, nets, duration)
-        enables = {}
+
+        # The bench toggles clk every half period rounded to its 1 ps
+        # precision, so enabled cycles are counted in the simulated period
+        # (8.696 ns for 8.695 ns), taken from the clock pin's toggles.
+        if not nets.get("clk", {}).get("TC"):
+            raise CheckError(f"{load}: no activity on the clk pin")
+        clock_ps = round(2 * duration / nets["clk"]["TC"])
+        cycles = {}
         for name, pins_of in memories.items():
             net = pins_of.get("A_MEN")
             if net not in nets:
                 raise CheckError(f"{load}: no activity on the A_MEN net of {name}")
-            enables[memory_name(name)] = round(nets[net]["T1"] / (period_ns * 1000))
-        activity[load] = {"saif": pin_saif, "pins": pins, "enables": enables, "duration": duration}
+            cycles[memory_name(name)] = nets[net]["T1"] / clock_ps
+        activity[load] = {"saif": pin_saif, "pins": pins, "duration": duration, "clock_ps": clock_ps,
+                          "cycles": cycles, "enables": {name: round(value) for name, value in cycles.items()}}
+
+    record = {"windows_ps": {load: [round(start * 1000), round(end * 1000)]
+                             for load, (start, end) in windows.items()},
+             "saif_enables": {load: {name: round(value, 3) for name, value in item["cycles"].items()}
+                              for load, item in activity.items()},
+             "memories": sorted(memory_name(name) for name in memories)}
+    with open(os.path.join(work, "access.json"), "w") as handle:
+        json.dump(record, handle, indent=1)
 
     # ---- Power -------------------------------------------------------------
 
@@ -406,10 +598,10 @@ def run(args):
 
     share = gated_share.gated_share(netlist, library)
     return report(args, routed, clock_buffers, parasitics.group(1), windows, activity, results, share,
-                  period_ns)
+                  period_ns, record)
 
 
-def report(args, routed, clock_buffers, parasitics, windows, activity, results, share, period_ns):
+def report(args, routed, clock_buffers, parasitics, windows, activity, results, share, period_ns, record):
     estimate = not routed or parasitics == "estimated"
     state = "routed" if routed else "placed"
     lines = ["Power of gusty_tof at typ_1p20V_25C",
@@ -417,17 +609,18 @@ def report(args, routed, clock_buffers, parasitics, windows, activity, results, 
              f"layout        {args.layout} ({state}, {clock_buffers} clock buffers)",
              f"parasitics    {parasitics}",
              f"activity      gate-level simulation of the layout netlist, random register start, seed {args.seed}",
-             f"window        {round((windows['full'][1] - windows['full'][0]) / period_ns):,} clk cycles"]
+             f"window        {round((windows['full'][1] - windows['full'][0]) / period_ns):,} clk cycles, "
+             f"simulated clk period {activity['full']['clock_ps']} ps"]
     if estimate:
         lines += ["", "ESTIMATE: the layout is not routed, so parasitics come from placement"
                       + ("" if clock_buffers else " and clocks have no tree") + "."]
+    table, reader_failures = reader_table(record["memories"], args.rtl)
+    lines += [""] + table
 
-    labels = {"full": "full load", "partial": "partial load", "partial_early": "partial, early",
-              "idle": "idle"}
     lines += ["", "Standard-cell power in mW (sequential, combinational and clock groups)", "",
               f"{'workload':<16}{'window ns':>24}{'cells':>10}{'internal':>10}{'switching':>11}"
               f"{'leakage':>10}{'SRAM':>9}{'pads':>9}{'annotated %':>13}"]
-    for load, label in labels.items():
+    for load, label in LABELS.items():
         cells = results[load]["cells"]
         groups = results[load]["groups"]
         start, end = windows[load]
@@ -436,19 +629,22 @@ def report(args, routed, clock_buffers, parasitics, windows, activity, results, 
                      f"{groups['Pad'][3] * 1e3:>9.3f}{results[load]['annotated']:>13.1f}")
 
     lines += ["", "SRAM enable cycles (A_MEN high) and power in mW", "",
-              f"{'memory':<14}" + "".join(f"{labels[load]:>16}" for load in labels)
+              f"{'memory':<14}" + "".join(f"{LABELS[load]:>16}" for load in LABELS)
               + "".join(f"{'mW ' + load:>12}" for load in ("full", "idle"))]
     for memory in sorted(activity["full"]["enables"]):
-        row = f"{memory:<14}" + "".join(f"{activity[load]['enables'][memory]:>16}" for load in labels)
+        row = f"{memory:<14}" + "".join(f"{activity[load]['enables'][memory]:>16}" for load in LABELS)
         for load in ("full", "idle"):
             power = [value for name, value in results[load]["srams"].items() if memory_name(name) == memory]
             row += f"{power[0] * 1e3 if power else float('nan'):>12.3f}"
         lines.append(row)
 
+    access, failures = access_check(args.work, record["windows_ps"], record["saif_enables"], record["memories"])
+    lines += [""] + access
+
     lines += ["", "Power by unit in mW, SRAM macros and pads included", "",
-              f"{'unit':<26}" + "".join(f"{labels[load]:>16}" for load in labels)]
+              f"{'unit':<26}" + "".join(f"{LABELS[load]:>16}" for load in LABELS)]
     rows = {}
-    for load in labels:
+    for load in LABELS:
         for unit, power in results[load]["units"].items():
             rows.setdefault(unit, {})[load] = power
     for unit, powers in list(rows.items()):
@@ -458,7 +654,7 @@ def report(args, routed, clock_buffers, parasitics, windows, activity, results, 
                 rest[load] = rest.get(load, 0.0) + power
             del rows[unit]
     for unit in sorted(rows, key=lambda unit: (unit == "rest", -rows[unit].get("full", 0.0))):
-        lines.append(f"{unit:<26}" + "".join(f"{rows[unit].get(load, 0.0) * 1e3:>16.3f}" for load in labels))
+        lines.append(f"{unit:<26}" + "".join(f"{rows[unit].get(load, 0.0) * 1e3:>16.3f}" for load in LABELS))
 
     full = results["full"]["cells"][3]
     idle_pct = 100.0 * results["idle"]["cells"][3] / full
@@ -482,7 +678,8 @@ def report(args, routed, clock_buffers, parasitics, windows, activity, results, 
         verdict = "PASS" if passed else "FAIL"
         verdicts.append(verdict)
         lines.append(f"{verdict}  {name:<16} {text}{' (estimate)' if estimate else ''}")
-    return lines, verdicts
+    access_lines, access_verdict = access_verdicts(failures, reader_failures)
+    return lines + access_lines, verdicts + access_verdict
 
 
 if __name__ == "__main__":

@@ -62,6 +62,60 @@ expect_fail "IR map, missing activity" \
   env IR_DEF=design.json IR_SAIF="$work/missing.saif" IR_OUT="$work" IR_LIMITS=signoff/gusty_tof.limits.toml \
   $OPENROAD -no_init -exit scripts/ir_map.tcl
 
+# ---- SRAM accesses ---------------------------------------------------------
+
+# A record of three windows in which every enable is a write or a read, then
+# copies with one fault each
+memories="u_acc_dn_b0 u_acc_dn_b1 u_acc_up_b0 u_acc_up_b1 u_buf0_b0 u_buf0_b1 u_buf1_b0 u_buf1_b1
+          u_buf2_b0 u_buf2_b1 u_twiddle"
+
+access_record() {
+  local dir=$1 load memory
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  for load in full partial idle; do
+    for memory in $memories; do
+      echo "SRAM gusty_tof_tb.dut.u_core.$memory.u_macro.probe from 1000 to 900000 edges 100 enables 30" \
+           "writes 10 reads 20 others 0 unknown 0 raced 0 bist 0"
+    done > "$dir/$load.activity.log"
+  done
+  python3 -c 'import json, sys
+loads = ("full", "partial", "idle")
+names = sys.argv[2:]
+json.dump({"memories": names, "windows_ps": dict.fromkeys(loads, [1000, 900000]),
+           "saif_enables": {load: dict.fromkeys(names, 30.0) for load in loads}},
+          open(sys.argv[1] + "/access.json", "w"))' "$dir" $memories
+}
+
+access_record "$work/access_good"
+if ! python3 scripts/power_report.py --access-only --work "$work/access_good" \
+     --report "$work/access_good.txt" > /dev/null; then
+  echo "not accepted  SRAM accesses, record with no fault"
+  failures=$((failures + 1))
+fi
+
+access_record "$work/access_neither"
+sed -i '/u_buf1_b0/s/reads 20 others 0/reads 19 others 1/' "$work/access_neither/full.activity.log"
+expect_fail "SRAM accesses, an enable that is neither a write nor a read" \
+  python3 scripts/power_report.py --access-only --work "$work/access_neither" --report "$work/access.txt"
+
+access_record "$work/access_cut"
+sed -i '/u_twiddle/d' "$work/access_cut/idle.activity.log"
+expect_fail "SRAM accesses, a run that ends before the window does" \
+  python3 scripts/power_report.py --access-only --work "$work/access_cut" --report "$work/access.txt"
+
+access_record "$work/access_bist"
+sed -i '/u_acc_up_b1/s/bist 0/bist 2/' "$work/access_bist/partial.activity.log"
+expect_fail "SRAM accesses, BIST-port edges in a functional workload" \
+  python3 scripts/power_report.py --access-only --work "$work/access_bist" --report "$work/access.txt"
+
+mkdir -p "$work/rtl"
+cp rtl/accum.sv rtl/peak.sv "$work/rtl/"
+sed 's/a_twiddle_read_used/a_twiddle_read_seen/' rtl/fft.sv > "$work/rtl/fft.sv"
+expect_fail "SRAM reader table, an assertion missing from the RTL" \
+  python3 scripts/power_report.py --access-only --work "$work/access_good" --rtl "$work/rtl" \
+  --report "$work/access.txt"
+
 if [ "$failures" -ne 0 ]; then
   echo "FAIL  bad_inputs  $failures cases were not rejected"
   exit 1
