@@ -333,13 +333,52 @@ while it is held. An exchange that is armed or capturing ends with STATUS
 ABORTED, sent once the symbols already captured have left the datapath. One
 whose capture has ended finishes and sends its RESULT. A START accepted while
 the sample domain is in reset arms the exchange, which waits for a trigger
-after the reset ends.
+after the reset ends. The sample port's enable passes a two-flop synchronizer
+that the reset clears, so the samples counted 0 and 1 are dropped, and a
+trigger is seen from the sample counted 2 on. This holds whether the clock ran
+during the reset or not.
 
 After each reset ends, the first transfer is taken as follows. On the host
 input link, a byte offered from the first `hclk` cycle on is taken once
 `hin_ready` is high, at most 6 `hclk` cycles after the pin of the reset that
 held it rises, when no other reset is held. On the output link the first packet after a core reset is STATUS RESET.
 On the sample port, counting starts as section 4.1 says.
+
+5.1 Resets while a clock is stopped
+-------------------------------------------------------------------------------
+
+The radio stops `smp_clk` while it sleeps, and a host may stop `hclk`. A reset
+pin may be asserted and released while its own clock is stopped. Assertion
+needs no clock edge. The domain enters reset as the pin falls, and the other
+domains see it within two rising edges of their own clocks, as they would with
+the clock running. Release needs edges of the domain's own clock. The domain
+leaves reset on the second rising edge of its clock after the pin has risen,
+so with the clock stopped it stays in reset until its clock runs again, however
+short the pulse on the pin was. The table gives what the chip shows.
+
+===========  ===============================  ==================================
+reset        while the clock is stopped       once the clock runs again
+===========  ===============================  ==================================
+hrst_n       `hin_ready` and `hout_valid`     `hin_ready` rises at most 6 `hclk`
+             fall as the pin falls. The       cycles after the first rising
+             packets in progress both ways    edge, and the first byte each way
+             are aborted and the output       is a type byte. A command cut by
+             queue is discarded. Exchanges    the reset gets no answer.
+             continue, and an event packet
+             that arises while the link is
+             in reset is dropped.
+smp_rst_n    The counter is held at 0. An     The first two rising edges are
+             exchange that is armed or        dropped, and the next sample is
+             capturing ends with STATUS       counted 0 (section 4.1). An
+             ABORTED, which is sent with      exchange armed by a START while
+             `smp_clk` still stopped. One     the domain was in reset sees a
+             whose capture has ended sends    trigger from the sample counted 2
+             its RESULT.                      on.
+===========  ===============================  ==================================
+
+Note that an event packet is dropped for as long as the host link domain is in
+reset, which with `hclk` stopped lasts until the second `hclk` edge after the
+clock starts again, not only while `hrst_n` is low.
 
 6 Test mode
 ===============================================================================

@@ -129,9 +129,42 @@ module gusty_tof_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
-  initial forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+  // hclk and smp_clk stop low after the falling edge that follows a clear of
+  // their run bit. hclk then resumes on its own 20 ns grid, because the host
+  // model keeps its sample and drive points on that grid.
+  bit  hclk_run     = 1'b1;
+  bit  hclk_parked  = 1'b0;
+  bit  smp_run      = 1'b1;
+  bit  smp_parked   = 1'b0;
+  real hclk_resumed = 0.0;
 
-  initial forever #(smp_half) smp_clk = ~smp_clk;
+  initial begin : hclk_generator
+    longint period_ps;
+    longint now_ps;
+    period_ps = longint'(HCLK_PERIOD * 1000.0);
+    forever begin
+      #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+      if (!hclk && !hclk_run) begin
+        hclk_parked = 1'b1;
+        wait (hclk_run);
+        now_ps = longint'($realtime * 1000.0 + 0.5);
+        #(real'((period_ps - now_ps % period_ps) % period_ps) / 1000.0);
+        hclk_parked  = 1'b0;
+        hclk_resumed = $realtime + HCLK_PERIOD / 2.0;
+      end
+    end
+  end
+
+  initial begin : smp_clk_generator
+    forever begin
+      #(smp_half) smp_clk = ~smp_clk;
+      if (!smp_clk && !smp_run) begin
+        smp_parked = 1'b1;
+        wait (smp_run);
+        smp_parked = 1'b0;
+      end
+    end
+  end
 
   // ==========================================================================
   // Case files
@@ -239,15 +272,15 @@ module gusty_tof_tb;
   int  pulse_line = -1;
   int  edge_line  = -1;
   real edge_time  = 0.0;
+  logic [25:0] smp_word = '0;
 
   initial begin : sample_driver
-    logic [25:0] word;
     forever begin
       @(negedge smp_clk);
       #1;
-      word     = (smp_stream && smp_line < case_lines) ? samples[smp_line] : '0;
-      smp_data = word[23:12];
-      smp_trig = word[24] || (smp_stream && smp_line == pulse_line);
+      smp_word = (smp_stream && smp_line < case_lines) ? samples[smp_line] : '0;
+      smp_data = smp_word[23:12];
+      smp_trig = smp_word[24] || (smp_stream && smp_line == pulse_line);
       @(posedge smp_clk);
       if (smp_stream) begin
         if (smp_line == watch_line)
@@ -257,7 +290,7 @@ module gusty_tof_tb;
         smp_line++;
       end
       #1;
-      smp_data = word[11:0];
+      smp_data = smp_word[11:0];
     end
   end
 
@@ -271,6 +304,30 @@ module gusty_tof_tb;
     #(smp_half / 2.0);
     smp_line   = 0;
     smp_stream = 1'b1;
+    smp_rst_n  = 1'b1;
+  endtask
+
+  // smp_clk low and still, after the falling edge that presents the next I
+  task automatic smp_clock_stop();
+    smp_run = 1'b0;
+    wait (smp_parked);
+    #2;
+  endtask
+
+  task automatic smp_clock_start();
+    smp_run = 1'b1;
+  endtask
+
+  // Release with smp_clk stopped. Line 0 is presented at once, since the
+  // falling edge before its rising edge has already passed.
+  task automatic sample_release_stopped();
+    if (!smp_parked)
+      fatal("sample_release_stopped with smp_clk running");
+    smp_line   = 0;
+    smp_stream = 1'b1;
+    smp_word   = case_lines > 0 ? samples[0] : '0;
+    smp_data   = smp_word[23:12];
+    smp_trig   = smp_word[24];
     smp_rst_n  = 1'b1;
   endtask
 
@@ -325,9 +382,14 @@ module gusty_tof_tb;
   // latest rise of hin_ready after a reset pin rises
   real ready_deadline = 0.0;
 
+  // No sample or drive point is passed while hclk is stopped.
   initial begin : host_link
     #(HCLK_PERIOD / 2.0 - 1.0);
     forever begin
+      if (hclk_parked) begin
+        #(HCLK_PERIOD);
+        continue;
+      end
       link_sample();
       #5;
       link_drive();
@@ -586,6 +648,10 @@ module gusty_tof_tb;
 
   task automatic host_reset_assert();
     at_reset_point();
+    host_reset_fall();
+  endtask
+
+  task automatic host_reset_fall();
     report_cut("hrst_n");
     hrst_n           = 1'b0;
     reset_since_hold = 1'b1;
@@ -756,10 +822,13 @@ module gusty_tof_tb;
   real          case_timeout = 0.0;
   logic [191:0] received [0:15];
 
-  task automatic compare_result(input packet_t packet, input int index);
+  // A TRIG of 0 or more replaces the one in expected.hex.
+  task automatic compare_result(input packet_t packet, input int index, input int trig = -1);
     logic [191:0] want;
     logic [191:0] got;
     want = expected_payload(index);
+    if (trig >= 0)
+      want[31:0] = 32'(trig);
     got  = packet.payload;
     received[index] = got;
     if (packet.kind != TYPE_RESULT) begin
@@ -975,11 +1044,8 @@ module gusty_tof_tb;
     run_case("reset");
   endtask
 
-  // hrst_n alone while both directions are in mid-packet, during a capture
-  task automatic test_reset_host();
-    case_start("reset");
-    wait_line(capture_line(0) + 100);
-
+  // READ answer partly received and WRITE partly sent, both held there
+  task automatic cut_both_ways();
     rx_ready_percent = 0;
     packet_begin(TYPE_READ);
     packet_byte(REG_ID);
@@ -995,6 +1061,16 @@ module gusty_tof_tb;
     while (!(out_state == 2 && out_count >= 1))
       @(hclk_drive);
     rx_ready_percent = 0;
+  endtask
+
+  // hrst_n alone while both directions are in mid-packet, during a capture,
+  // first with hclk running and then with hclk stopped
+  task automatic test_reset_host();
+    logic [31:0] cycles;
+    case_start("reset");
+    wait_line(capture_line(0) + 100);
+
+    cut_both_ways();
     host_reset_assert();
     tx_hold = 1'b0;
     repeat (10) @(hclk_drive);
@@ -1006,6 +1082,94 @@ module gusty_tof_tb;
     expect_read_data(REG_STATUS, TWIDDLES_FULL | 32'h2, 32'h0001_FF07, "reset_host: first READ after the reset");
     expect_register(REG_EXCH_CFG, cfg(0), 32'hFFFF_FFFF, "reset_host: cut WRITE changed nothing");
     case_finish();
+
+    read_register(REG_SYMBOL_CYCLES, cycles);
+    stopped_host_reset(cycles);
+    run_case("reset");
+  endtask
+
+  task automatic hclk_clock_stop();
+    hclk_run = 1'b0;
+    wait (hclk_parked);
+  endtask
+
+  task automatic hclk_clock_start();
+    hclk_run = 1'b1;
+    wait (!hclk_parked);
+  endtask
+
+  task automatic expect_link_low(input string what);
+    if (hin_ready !== 1'b0 || hout_valid !== 1'b0)
+      error($sformatf("reset_host: hin_ready %b and hout_valid %b %s, both should be low", hin_ready, hout_valid,
+                      what));
+  endtask
+
+  // hrst_n pulsed while hclk is stopped in mid-packet both ways. hclk stays
+  // stopped until the capture has ended and its peak run is over, so the
+  // RESULT arises while the link is in reset and must be dropped.
+  task automatic stopped_host_reset(input logic [31:0] cycles);
+    logic [191:0] result;
+    int           last_line;
+    real          quiet_end;
+    real          limit;
+    int           edges;
+
+    case_start("reset");
+    result    = expected_payload(0);
+    last_line = capture_line(0) + 2 * pairs_of(cfg(0)) * 1024 - 1;
+    wait_line(capture_line(0) + 100);
+
+    cut_both_ways();
+    hclk_clock_stop();
+    if (in_state == 0 || out_state == 0)
+      fatal("reset_host: a packet ended before hclk stopped");
+    #3;
+    $display("reset_host: hclk stopped at %0.1f ns, hin_ready %b hout_valid %b", $realtime, hin_ready, hout_valid);
+    host_reset_fall();
+    #1;
+    expect_link_low("1 ns after hrst_n fell with hclk stopped");
+    tx_hold = 1'b0;
+    #200;
+    hrst_n = 1'b1;
+    #1;
+    expect_link_low("after hrst_n rose with hclk stopped");
+
+    quiet_end = 0.0;
+    while (quiet_end == 0.0 || $realtime < quiet_end) begin
+      #100;
+      if (quiet_end == 0.0 && smp_line > last_line)
+        quiet_end = $realtime + real'(cycles + 2048) * clk_period;
+      if (hin_ready !== 1'b0 || hout_valid !== 1'b0) begin
+        expect_link_low("while hclk is stopped after hrst_n");
+        break;
+      end
+    end
+
+    // type byte offered in the first cycle after hclk restarts
+    rx_ready_percent = 70;
+    packet_begin(TYPE_READ);
+    packet_byte(REG_STATUS);
+    send(1'b0, 1'b1);
+    hclk_clock_start();
+    ready_deadline = hclk_resumed + READY_CYCLES * HCLK_PERIOD + 0.01;
+    limit = $realtime + 20.0 * HCLK_PERIOD;
+    while (in_state == 0 && $realtime < limit)
+      @(hclk_drive);
+    edges = int'($floor(($realtime - hclk_resumed) / HCLK_PERIOD));
+    $display("reset_host: hclk restarted at %0.1f ns, type byte taken on rising edge %0d", hclk_resumed, edges);
+    if (in_state == 0 || edges > int'(READY_CYCLES))
+      error($sformatf("reset_host: type byte not taken within %0.0f hclk cycles of the restart", READY_CYCLES));
+
+    // the exchange ran on, but its RESULT and the cut READ and WRITE get nothing
+    expect_read_data(REG_STATUS, TWIDDLES_FULL, 32'h0001_FF07, "reset_host: STATUS after hclk restarted");
+    expect_register(REG_FREQ_EST, {{16{result[111]}}, result[111:96]}, 32'hFFFF_FFFF, "reset_host: FREQ_EST");
+    expect_register(REG_TIME_EST, {{16{result[127]}}, result[127:112]}, 32'hFFFF_FFFF, "reset_host: TIME_EST");
+    expect_register(REG_EXCH_CFG, cfg(0), 32'hFFFF_FFFF, "reset_host: WRITE cut with hclk stopped");
+    repeat (40) @(hclk_drive);
+    foreach (events[i])
+      error($sformatf("reset_host: event packet sent after a link reset with hclk stopped: %s",
+                      describe(events[i])));
+    events.delete();
   endtask
 
   // smp_rst_n alone during a capture, then in continuous exchanges whose
@@ -1043,6 +1207,110 @@ module gusty_tof_tb;
       end
       expect_register(REG_STATUS, TWIDDLES_FULL, 32'h0001_FF0E, "reset_sample: STATUS after the RESULT");
     end
+
+    running_sample_reset();
+    stopped_sample_reset();
+  endtask
+
+  // move the samples so that the case's trigger is on the given line
+  task automatic case_from(input int line);
+    int skip;
+    skip = trigger_line(0) - line;
+    if (skip < 0)
+      fatal($sformatf("%s case: trigger earlier than line %0d", case_name, line));
+    for (int index = 0; index + skip < case_lines; index++)
+      samples[index] = samples[index + skip];
+    case_lines -= skip;
+    for (int index = 0; index < line; index++)
+      if (samples[index][24])
+        fatal($sformatf("%s case: smp_trig is not low on the %0d lines before the trigger", case_name, line));
+  endtask
+
+  // START accepted while smp_rst_n is held with smp_clk running. Lines 0 and
+  // 1 are dropped and counts 0 and 1 are low, so line 4 (count 2) holds the
+  // earliest trigger that the interface allows.
+  task automatic running_sample_reset();
+    packet_t packet;
+
+    load_case("reset");
+    case_from(4);
+    sample_reset();
+    smp_half     = real'(cfg(2)) / 1000.0;
+    case_timeout = 2.0 * smp_half * real'(case_lines) + 300000.0;
+    repeat (4) @(posedge smp_clk);
+    write_register(REG_EXCH_CFG, cfg(0), CODE_ACK, "reset_sample: WRITE EXCH_CFG");
+    simple_command(TYPE_START, CODE_ACK, TYPE_START, "reset_sample: START in reset");
+    expect_register(REG_STATUS, TWIDDLES_FULL | 32'hA, 32'h0001_FF0F, "reset_sample: STATUS armed in reset");
+
+    // The reset is held 8 samples past the ACK, so the trigger also keeps the
+    // 8-sample rule for a START sent while the domain runs.
+    repeat (8) @(posedge smp_clk);
+    sample_release();
+    wait_event(packet, case_timeout);
+    compare_result(packet, 0, 2);
+    expect_register(REG_STATUS, TWIDDLES_FULL, 32'h0001_FF0E, "reset_sample: STATUS after the RESULT");
+  endtask
+
+  // smp_rst_n pulsed with smp_clk stopped during a capture. ABORTED must come
+  // before smp_clk runs again, and a START sent meanwhile takes the first
+  // trigger after the reset.
+  task automatic stopped_sample_reset();
+    packet_t     packet;
+    logic [31:0] status;
+    real         fall_time;
+    real         limit;
+    int          trigger;
+
+    case_start("reset");
+    wait_line(capture_line(0) + 300);
+    smp_clock_stop();
+    #1000;
+    fall_time = $realtime;
+    sample_reset();
+    #30;
+
+    // The case's trigger moves to line 5 (count 3), and a one-sample pulse
+    // is added on line 3 (count 1). That pulse must not be taken, because
+    // counts 0 and 1 are dropped, so TRIG must be 3 and not 1.
+    case_from(5);
+    samples[3][24] = 1'b1;
+    trigger = trigger_line(1);
+    sample_release_stopped();
+
+    limit = $realtime + 100000.0;
+    while (events.size() == 0 && $realtime < limit)
+      @(hclk_drive);
+    if (events.size() == 0) begin
+      error("reset_sample: no ABORTED within 100 us of smp_rst_n while smp_clk is stopped");
+      smp_clock_start();
+      expect_event(CODE_ABORTED, "reset_sample: capture cut with smp_clk stopped");
+      $display("reset_sample: ABORTED only at %0.1f ns, after smp_clk restarted", $realtime);
+      return;
+    end
+    packet = events.pop_front();
+    check_status(packet, CODE_ABORTED, 8'h00, "reset_sample: capture cut with smp_clk stopped");
+    $display("reset_sample: ABORTED %0.1f ns after smp_rst_n fell, smp_clk stopped", $realtime - fall_time);
+
+    expect_register(REG_STATUS, TWIDDLES_FULL, 32'h0001_FF0E, "reset_sample: STATUS with smp_clk stopped");
+    simple_command(TYPE_START, CODE_ACK, TYPE_START, "reset_sample: START with smp_clk stopped");
+    expect_register(REG_STATUS, TWIDDLES_FULL | 32'hA, 32'h0001_FF0F, "reset_sample: STATUS armed in reset");
+    if (!smp_parked)
+      fatal("reset_sample: smp_clk ran before the START");
+    smp_clock_start();
+
+    // An exchange still armed 12 samples after the trigger has missed it.
+    // It is stopped, so that the run ends with this error alone.
+    wait_line(trigger + 12);
+    read_register(REG_STATUS, status);
+    if (status[3]) begin
+      error($sformatf("reset_sample: trigger on line %0d (count %0d) not taken, STATUS %08h at line %0d",
+                      trigger, trigger - 2, status, smp_line));
+      simple_command(TYPE_STOP, CODE_ACK, TYPE_STOP, "reset_sample: STOP of the armed exchange");
+      return;
+    end
+    wait_event(packet, case_timeout);
+    compare_result(packet, 0, trigger - 2);
+    expect_register(REG_STATUS, TWIDDLES_FULL, 32'h0001_FF0E, "reset_sample: STATUS after the RESULT");
   endtask
 
   // the offset case, then smp_rst_n in the peak run that follows its first
@@ -1081,6 +1349,7 @@ module gusty_tof_tb;
     packet_begin(TYPE_BIST);
     send();
     wait_answer(answer, 800000.0);
+    $display("%s: BIST_DONE detail %02h", what, answer.payload[15:8]);
     check_status(answer, CODE_BIST_DONE, 8'h00, what);
     cycles = ($realtime - in_end_time) / clk_period;
     $display("%s: BIST_DONE %0.0f core cycles after the command", what, cycles);
@@ -1375,8 +1644,8 @@ module gusty_tof_tb;
     case (test_name)
       "workload",
       "offset",
-      "overrun",
-      "reset_sample": watchdog_ns = 1500000.0;
+      "overrun":      watchdog_ns = 1500000.0;
+      "reset_sample": watchdog_ns = 2000000.0;
       "partial":      watchdog_ns = 4000000.0;
       default:        watchdog_ns = 1000000.0;
     endcase
