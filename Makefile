@@ -339,6 +339,19 @@ own-checks-inputs:
 	WORK=$(CHECK_DIR)/bad_inputs SIMULATOR="$(GATE_SIM)" OPENROAD="$(OPENROAD)" bash tests/ownchecks/bad_inputs.sh
 
 # ----------------------------------------------------------------------------
+# Memory BIST
+# ----------------------------------------------------------------------------
+
+# The bench's bist run on the RTL, judged by the BIST_DONE detail. A failing
+# memory is named and fails the target.
+BIST_DIR := $(BUILD)/bist
+
+.PHONY: bist-detail
+
+bist-detail:
+	python3 scripts/bist_detail.py --simulator "$(BENCH_SIM)" --work $(BIST_DIR) --timeout 300
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 

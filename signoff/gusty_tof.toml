@@ -157,3 +157,26 @@ reason = "scan flops, lockup latches and the eight chains are added in layout af
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to the next, open while the clock of the flop ahead of them is low"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# A stuck read data bit in one buffer bank must be reported as memory 3
+[[fault]]
+patch   = "tests/faults/buf1_b0_read_bit.patch"
+command = "make bist-detail"
+says    = "memory 3 u_buf1_b0 failed"
+
+# A stuck address line aliases words of one accumulator bank, which March C-
+# must find as memory 7
+[[fault]]
+patch   = "tests/faults/acc_up_b0_address_bit.patch"
+command = "make bist-detail"
+says    = "memory 7 u_acc_up_b0 failed"
+
+# A read data bit of the twiddle memory stuck at 0 must be reported as memory 11
+[[fault]]
+patch   = "tests/faults/twiddle_read_bit.patch"
+command = "make bist-detail"
+says    = "memory 11 u_twiddle failed"

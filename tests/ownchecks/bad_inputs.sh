@@ -116,6 +116,30 @@ expect_fail "SRAM reader table, an assertion missing from the RTL" \
   python3 scripts/power_report.py --access-only --work "$work/access_good" --rtl "$work/rtl" \
   --report "$work/access.txt"
 
+# ---- Memory BIST -----------------------------------------------------------
+
+# A bench log cut off after the first BIST_DONE, with no verdict
+printf '%s\n' "run bist, clk period 8.695 ns, cases from tests/cases" \
+  "bist: first BIST: BIST_DONE detail 00" > "$work/bist_no_verdict.log"
+expect_fail "BIST detail, log with no verdict" \
+  python3 scripts/bist_detail.py --log "$work/bist_no_verdict.log"
+expect_fail "BIST detail, missing log" \
+  python3 scripts/bist_detail.py --log "$work/missing.log"
+
+# ---- Mutant proofs ---------------------------------------------------------
+
+# The control mutant reaches the output, so a table that claims it equal
+# must fail, as must a table with no proof
+printf '%s\n' "fft_rounding_bit  tests/mutants/fft_rounding_bit.patch  rtl/fft.sv  fft  paired  equal" \
+  > "$work/proofs_wrong.txt"
+expect_fail "mutant proofs, a mutant that changes the output claimed equal" \
+  env MUTANT_TABLE="$work/proofs_wrong.txt" MUTANT_DIR="$work/mutant_proofs" DATA_WIDTH=14 \
+  bash tools/mutant_proofs.sh
+printf '# no rows\n' > "$work/proofs_empty.txt"
+expect_fail "mutant proofs, empty table" \
+  env MUTANT_TABLE="$work/proofs_empty.txt" MUTANT_DIR="$work/mutant_proofs" DATA_WIDTH=14 \
+  bash tools/mutant_proofs.sh
+
 if [ "$failures" -ne 0 ]; then
   echo "FAIL  bad_inputs  $failures cases were not rejected"
   exit 1
