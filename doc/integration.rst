@@ -119,11 +119,14 @@ eight chains shift from `hin_data[7:0]` to `hout_data[7:0]`. scan_chains.txt
 gives the flops of each chain in shift order, which a pattern generator
 needs. The chains hold 582 or 583 flops each in run 015. Memory BIST is
 started over the host link with the BIST command and runs March C- on all 11
-SRAMs. Its result is the BIST_DONE status packet.
+SRAMs. Its result is the BIST_DONE status packet, whose detail names the first
+failing memory (doc/interface.rst section 4.3).
 
 5 Status
 ===============================================================================
 
-The chip is not signed off, as the README states. Its last whole sign-off
-run (run 019) passed every check but mutants. The views above are made from
-the database of such a run and carry no figure of their own.
+The chip is not signed off, as the README states. Release 1.0 comes from
+run 020, which passed every check but mutants and failed that one at the
+release bars. The views of release 1.0 were written from the database of run
+020, and runs/020_release.rst lists their SHA-256 sums. They carry no figure
+of their own.

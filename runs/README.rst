@@ -59,4 +59,7 @@ run    date        commit   stage         WNS ns   TNS ns  hold    overflow  DRC
                                                                                                 RTL before 7d8a344 and passes now
 019    2026-12-21  76639bc  sign-off      +0.982   0.000   +0.100  0         0      646,431     clean checkout with the new race: same
                                                                                                 DEF and figures, open on mutants alone
+020    2026-12-21  b701924  release       +0.982   0.000   +0.100  0         0      646,431     release candidate: same DEF, open on
+                                                                                                mutants alone, FAIL on it at --release;
+                                                                                                faults and die-area goal pass
 =====  ==========  =======  ============  =======  ======  ======  ========  =====  ==========  ==========================================
