@@ -117,7 +117,19 @@ The SHA256SUMS of build/handoff are listed below::
     8f8ee41d6608ffbdab5ab5802400f7f88006613182d2c4609312d4c15477be40  power.txt
     dad8f500b5fd6c35c62dc77c7eb300527dcfeccf5045d5c8af7905fa36705073  scan_chains.txt
 
-4 Left open
+4 As a new user
+===============================================================================
+
+The release commit fc9a3b2 was cloned again into an empty folder and built
+with an empty HOME, as the README says: `.ci/run` (which runs `make ci`)
+passed 6 of 6 steps in 427 s, and `make synth`, `make place`, `make gds`,
+`make own-checks` and `make handoff` with THREADS=8 each ended with status 0
+(18 s, 12 s, 346 s, 427 s and 18 s). Every own check passed with the figures
+above. The routed DEF and every hand-off view but the GDS equal those listed
+in section 3 byte for byte. The GDS differs in 3,228 bytes, all of them in
+the date fields of its 538 library and structure headers.
+
+5 Left open
 ===============================================================================
 
 The mutants check misses its bar over all modules, 25 of 30 against 26, as
