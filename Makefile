@@ -298,11 +298,11 @@ CHECK_SPEF    ?=
 CHECK_NETLIST ?= $(SYNTH_DIR)/gusty_tof.v
 CHECK_DIR     := $(BUILD)/checks
 
-.PHONY: own-checks gated-share xprop-check port-skew power-report ir-map own-checks-inputs
+.PHONY: own-checks gated-share xprop-check port-skew power-report power-kinds ir-map own-checks-inputs
 
 # Every check runs, and the target fails if any of them failed
 own-checks:
-	@status=0; for check in gated-share xprop-check port-skew power-report ir-map; do \
+	@status=0; for check in gated-share xprop-check port-skew power-report power-kinds ir-map; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 gated-share: $(CHECK_NETLIST)
@@ -321,6 +321,10 @@ power-report:
 	python3 scripts/power_report.py --def $(CHECK_DEF) --spef "$(CHECK_SPEF)" --work $(CHECK_DIR)/power \
 	  --report $(REPORT_DIR)/power.txt --jobs $(THREADS) --openroad "$(OPENROAD)" \
 	  --simulator "$(GATE_SIM)" --random-start "$(GATE_SIM_RANDOM)" --activity "$(GATE_SIM_ACTIVITY)"
+
+# Standard-cell power of the last power report, by kind and by unit
+power-kinds:
+	python3 scripts/power_kinds.py --work $(CHECK_DIR)/power --report $(REPORT_DIR)/power_kinds.txt
 
 ir-map:
 	@mkdir -p $(REPORT_DIR)

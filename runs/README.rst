@@ -62,4 +62,6 @@ run    date        commit   stage         WNS ns   TNS ns  hold    overflow  DRC
 020    2026-12-21  b701924  release       +0.982   0.000   +0.100  0         0      646,431     release candidate: same DEF, open on
                                                                                                 mutants alone, FAIL on it at --release;
                                                                                                 faults and die-area goal pass
+021    2026-12-21  bb8ecd7  power         n/a      n/a     n/a     n/a       n/a    n/a         1.0 rebuilt: power by kind, 93% of idle
+                                                                                                is clock, 0.41 mW in 82 sequencer flops
 =====  ==========  =======  ============  =======  ======  ======  ========  =====  ==========  ==========================================

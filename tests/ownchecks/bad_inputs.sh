@@ -140,6 +140,11 @@ expect_fail "mutant proofs, empty table" \
   env MUTANT_TABLE="$work/proofs_empty.txt" MUTANT_DIR="$work/mutant_proofs" DATA_WIDTH=14 \
   bash tools/mutant_proofs.sh
 
+# ---- Power by kind ---------------------------------------------------------
+
+expect_fail "power kinds, missing power work folder" \
+  python3 scripts/power_kinds.py --work "$work/missing" --report "$work/power_kinds.txt"
+
 if [ "$failures" -ne 0 ]; then
   echo "FAIL  bad_inputs  $failures cases were not rejected"
   exit 1
