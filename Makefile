@@ -250,6 +250,7 @@ signoff: $(FINAL_DIR)/gusty_tof.gds $(FINAL_DIR)/gusty_tof.png
 	$(MAKE) --no-print-directory own-checks || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory scan-shift || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory mutant-proofs || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory gate-asserts || touch $(SIGNOFF_FAILED)
 	@test ! -e $(SIGNOFF_FAILED)
 
 # ----------------------------------------------------------------------------
@@ -340,7 +341,8 @@ mutant-proofs:
 
 # Each check must reject a missing or bad input
 own-checks-inputs:
-	WORK=$(CHECK_DIR)/bad_inputs SIMULATOR="$(GATE_SIM)" OPENROAD="$(OPENROAD)" bash tests/ownchecks/bad_inputs.sh
+	WORK=$(CHECK_DIR)/bad_inputs SIMULATOR="$(GATE_SIM)" BENCH_SIMULATOR="$(BENCH_SIM)" OPENROAD="$(OPENROAD)" \
+	  bash tests/ownchecks/bad_inputs.sh
 
 # ----------------------------------------------------------------------------
 # Memory BIST
@@ -354,6 +356,19 @@ BIST_DIR := $(BUILD)/bist
 
 bist-detail:
 	python3 scripts/bist_detail.py --simulator "$(BENCH_SIM)" --work $(BIST_DIR) --timeout 300
+
+# ----------------------------------------------------------------------------
+# Clock-gate assertions
+# ----------------------------------------------------------------------------
+
+# Each patch in tests/gates leaves a term out of a gate enable, and the run it
+# names must end on that gate's assertion
+GATE_DIR := $(BUILD)/gates
+
+.PHONY: gate-asserts
+
+gate-asserts:
+	python3 scripts/gate_asserts.py --simulator "$(BENCH_SIM)" --work $(GATE_DIR) --jobs $(THREADS)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

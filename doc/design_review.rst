@@ -37,9 +37,10 @@ DR-4   a core reset in mid-packet, or a     serious   framing in the hclk domain
                                                       discarded; STATUS RESET first   on both links
 DR-5   clock gates of the smp_clk and hclk  serious   enables synchronized in their   signoff crossings in func, and
        units take enables from clk, can               own domain; counter, trigger    bench run trigger: a packet in
-       clip pulses, and a closed gate                 detector, FIFO pointers and     idle, a trigger before START
-       stops the timestamp and the input              input framer on ungated clocks
-       framer
+       clip pulses, and a closed gate                 detector and FIFO pointers on   idle, a trigger before START;
+       stops the timestamp and the input              ungated clocks; the input       a_input_gate_open in every
+       framer                                         framer's gate (1.1) opens from  bench run
+                                                      its own hclk pad registers
 DR-6   shifting through a reset             serious   reset_sync passes the pin in    the scan shift simulation with
        synchronizer resets the chip                   test mode; resets held in       a 0011 pattern through every
                                                       shift                           chain, passing at placement

@@ -417,20 +417,71 @@ enable, near its clock root. The sequencer drives the core units' enables from
 registers placed beside the gates. Every enable is high while its domain is
 in reset, so that each unit also takes its reset at a clock edge when a reset
 synchronizer powers up already low. The `smp_port` and `link_if` gates take
-their enables through a synchronizer in their own domain. The sequencer's
-counters and exchange records (sample index, delay count, trigger record,
-FFT and accumulator timers, symbol cycle count) sit behind a gate of their
-own, open while an exchange is armed or processed. The ungated flops are the
-sequencer's state and enables, the synchronizers, the pad registers, the
-sample counter and trigger detector, the FIFO pointers and the host input
-framer. At least 90%
-of all flops are behind a unit-level gate. The power workloads are 40,000 core
+their enables through a synchronizer in their own domain. The sequencer has
+three gates of its own, listed below with the two gates of the host link. The
+ungated flops are the synchronizers, the pad registers, the sample counter and
+trigger detector and the FIFO pointers. At least 90% of all flops are behind a
+unit-level gate.
+
+The next table lists the gates whose enables are not a unit's work alone.
+Every one of them is open while its domain is in reset.
+
+===============  ======  =============================  ===========================================
+gate             clock   registers                      open in a cycle with
+===============  ======  =============================  ===========================================
+u_cg_seq_ctrl    clk     sequencer state, pipeline      anything but rest: an exchange, BIST, event,
+                         records, events, unit          command or drain in flight, a unit enable
+                         enables                        high, a sample word waiting, the port on,
+                                                        a change of the sample reset, or a busy
+                                                        FFT, peak unit or packet controller
+u_cg_seq_rec     clk     sample word, sample index,     a pop of the sample FIFO, a word taken, a
+                         capture delay, trigger         trigger record step, or a symbol's last
+                         record, symbol time            accumulator write
+u_cg_seq_data    clk     FFT and accumulator timers     a symbol waiting for the FFT, in the FFT or
+                                                        in the accumulator (registered)
+u_cg_link_in     hclk    input framer, skid buffer      a byte moving on the pins, a core reset, or
+                         and its pointers               a byte held in the skid buffer
+u_cg_link_if     hclk    output packet buffer           a byte in the output FIFO or the buffer, or
+                                                        a packet being sent (registered)
+===============  ======  =============================  ===========================================
+
+Each of these enables has an assertion that lists the conditions under which
+a register behind the gate takes a new value, and requires the gate open in
+every such cycle. `make gate-asserts` shows the assertion of each gate that
+release 1.1 added or narrowed fail on an enable that leaves out one term. The power workloads are 40,000 core
 cycles each, from a symbol's last accumulator write in steady state: full load
 (continuous exchanges at 13 MS/s), partial load (3.25 MS/s) and idle. Standard
 cell power at idle must be at most 15% and at partial load at most 45% of full
 load. SRAM power is reported apart, with each SRAM's enable, write and read cycles
 in each workload counted at its clock edges, and every enable must be a write
 or a read.
+
+5.1 Power recovery in release 1.1
+-------------------------------------------------------------------------------
+
+Release 1.1 must bring idle standard-cell power to at most 1.25 mW, a quarter
+below the 1.674 mW of release 1.0, and must not raise full-load (16.746 mW)
+or partial-load (6.879 mW) power. The breakdown of the 1.0 layout put 93% of
+idle power into clocks: 0.95 mW into the clock pins of 300 ungated flops and
+0.60 mW into the tree that reaches them. Each change below follows from it.
+
+==========================  ==================================================
+change                      reason
+==========================  ==================================================
+control gate of the         82 control flops ran on the free clk and took
+sequencer (u_cg_seq_ctrl)   0.41 mW at idle, although none of them changes at
+                            rest
+record gate of the          the data gate followed the exchange state, so 99
+sequencer (u_cg_seq_rec),   flops that change only with a sample, a trigger
+data gate narrowed to the   step or a finished symbol were clocked in nearly
+timers, drain counter       every cycle at full and partial load (0.63 mW in
+removed                     each). The six-flop drain counter only held the
+                            data gate open for words left in the FIFO, which
+                            the record gate now follows directly
+input gate of the host      the skid buffer and framer (53 flops) change only
+link (u_cg_link_in)         with a byte on the pins, and took 0.12 mW of the
+                            link's 0.16 mW on the free hclk
+==========================  ==================================================
 
 6 Test
 ===============================================================================

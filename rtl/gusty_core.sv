@@ -140,9 +140,12 @@ module gusty_core #(
   logic en_accs;
   logic en_twiddle;
   logic en_seq_data;
+  logic en_seq_ctrl;
+  logic en_seq_rec;
   logic smp_on;
   logic smp_on_smp;
   logic out_gate_en;
+  logic in_gate_en;
 
   logic clk_mixer;
   logic clk_fft;
@@ -155,8 +158,11 @@ module gusty_core #(
   logic clk_accs;
   logic clk_twiddle;
   logic clk_seq_data;
+  logic clk_seq_ctrl;
+  logic clk_seq_rec;
   logic smp_clk_gated;
   logic hclk_gated;
+  logic hclk_link_in;
 
   clock_gate u_cg_mixer     (.clk(clk),     .en(en_mixer),    .test_en(test_mode), .gclk(clk_mixer));
   clock_gate u_cg_fft       (.clk(clk),     .en(en_fft),      .test_en(test_mode), .gclk(clk_fft));
@@ -169,6 +175,8 @@ module gusty_core #(
   clock_gate u_cg_accs      (.clk(clk),     .en(en_accs),     .test_en(test_mode), .gclk(clk_accs));
   clock_gate u_cg_twiddle   (.clk(clk),     .en(en_twiddle),  .test_en(test_mode), .gclk(clk_twiddle));
   clock_gate u_cg_seq_data  (.clk(clk),     .en(en_seq_data), .test_en(test_mode), .gclk(clk_seq_data));
+  clock_gate u_cg_seq_ctrl  (.clk(clk),     .en(en_seq_ctrl), .test_en(test_mode), .gclk(clk_seq_ctrl));
+  clock_gate u_cg_seq_rec   (.clk(clk),     .en(en_seq_rec),  .test_en(test_mode), .gclk(clk_seq_rec));
 
   // The sample port enable comes from the sequencer on clk
   sync_2ff u_sync_smp_on (
@@ -191,6 +199,7 @@ module gusty_core #(
 
   clock_gate u_cg_smp_port  (.clk(smp_clk), .en(smp_on_smp),  .test_en(test_mode), .gclk(smp_clk_gated));
   clock_gate u_cg_link_if   (.clk(hclk),    .en(out_gate_en), .test_en(test_mode), .gclk(hclk_gated));
+  clock_gate u_cg_link_in   (.clk(hclk),    .en(in_gate_en),  .test_en(test_mode), .gclk(hclk_link_in));
 
   // ==========================================================================
   // Sample port and sample FIFO
@@ -252,6 +261,7 @@ module gusty_core #(
 
   link_if u_link_if (
     .hclk        (hclk),
+    .hclk_in     (hclk_link_in),
     .hclk_gated  (hclk_gated),
     .rst_n       (link_rst_n),
     .core_rst    (!core_up_hclk),
@@ -268,6 +278,7 @@ module gusty_core #(
     .r_empty     (out_r_empty),
     .r_en        (out_r_en),
     .r_data      (out_r_data),
+    .in_gate_en  (in_gate_en),
     .out_gate_en (out_gate_en)
   );
 
@@ -416,6 +427,8 @@ module gusty_core #(
 
   seq u_seq (
     .clk             (clk),
+    .clk_ctrl        (clk_seq_ctrl),
+    .clk_record      (clk_seq_rec),
     .clk_data        (clk_seq_data),
     .rst_n           (core_rst_n),
     .smp_empty       (smp_empty),
@@ -470,6 +483,8 @@ module gusty_core #(
     .en_accs         (en_accs),
     .en_twiddle      (en_twiddle),
     .en_data         (en_seq_data),
+    .en_ctrl         (en_seq_ctrl),
+    .en_record       (en_seq_rec),
     .smp_on          (smp_on),
     .pkt_busy        (pkt_busy),
     .in_nonempty     (!in_empty)

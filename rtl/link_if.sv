@@ -4,6 +4,7 @@
 
 module link_if (
   input  logic       hclk,
+  input  logic       hclk_in,
   input  logic       hclk_gated,
   input  logic       rst_n,
   input  logic       core_rst,
@@ -24,6 +25,7 @@ module link_if (
   output logic       r_en,
   input  logic [8:0] r_data,
 
+  output logic       in_gate_en,
   output logic       out_gate_en
 );
 
@@ -37,10 +39,10 @@ module link_if (
   } frame_t;
 
   // ==========================================================================
-  // Input direction (ungated)
+  // Input direction
   // ==========================================================================
 
-  // Pad registers
+  // Pad registers (ungated)
   logic [7:0] in_byte;
   logic       in_valid;
   logic       ready_offered;
@@ -104,7 +106,7 @@ module link_if (
 
   assign forward = in_moved && !discard && !core_rst;
 
-  always_ff @(posedge hclk or negedge rst_n) begin
+  always_ff @(posedge hclk_in or negedge rst_n) begin
     if (!rst_n) begin
       frame        <= FRAME_TYPE;
       in_remaining <= '0;
@@ -128,7 +130,7 @@ module link_if (
   assign skid_pop        = (skid_count != '0) && !w_full && !core_rst;
   assign skid_count_next = skid_count + (SKID_LOG2 + 1)'(forward) - (SKID_LOG2 + 1)'(skid_pop);
 
-  always_ff @(posedge hclk or negedge rst_n) begin
+  always_ff @(posedge hclk_in or negedge rst_n) begin
     if (!rst_n) begin
       skid_write <= '0;
       skid_read  <= '0;
@@ -141,13 +143,17 @@ module link_if (
     end
   end
 
-  always_ff @(posedge hclk) begin
+  always_ff @(posedge hclk_in) begin
     if (forward)
       skid[skid_write[SKID_LOG2-1:0]] <= {frame == FRAME_TYPE, in_byte};
   end
 
   assign w_en   = skid_pop;
   assign w_data = skid[skid_read[SKID_LOG2-1:0]];
+
+  // The framer and skid buffer change only with a byte on the pins, a core
+  // reset or a byte still held, so their gate is closed between packets
+  assign in_gate_en = !rst_n || in_moved || core_rst || skid_count != '0;
 
   // Ready
   // A byte may already be on its way at the next edge (hin_ready high now),
@@ -271,6 +277,10 @@ module link_if (
   // verilator lint_off SYNCASYNCNET
   a_packet_fits: assert property (@(posedge hclk) disable iff (!rst_n)
     (held >= 5'd2 && !sending) |-> buffer[1] <= 8'(BUFFER_BYTES - 2));
+
+  a_input_gate_open: assert property (@(posedge hclk) disable iff (!rst_n)
+    in_moved || forward || skid_pop || frame_next != frame || in_remaining_next != in_remaining
+    || discard_next != discard || (core_rst && (skid_write != '0 || skid_read != '0)) |-> in_gate_en);
 
   a_skid_room: assert property (@(posedge hclk) disable iff (!rst_n)
     forward |-> skid_count < (SKID_LOG2 + 1)'(1 << SKID_LOG2) || skid_pop);

@@ -4,6 +4,8 @@
 
 module seq (
   input  logic        clk,
+  input  logic        clk_ctrl,
+  input  logic        clk_record,
   input  logic        clk_data,
   input  logic        rst_n,
 
@@ -70,6 +72,8 @@ module seq (
   output logic        en_accs,
   output logic        en_twiddle,
   output logic        en_data,
+  output logic        en_ctrl,
+  output logic        en_record,
   output logic        smp_on,
 
   input  logic        pkt_busy,
@@ -80,11 +84,6 @@ module seq (
   // this long after a sample, which covers the mixer's four stages, the FFT's
   // port register and the bank write
   localparam logic [2:0] MIX_DRAIN = 3'd7;
-
-  // The sample FIFO still delivers words for a few sample periods after the
-  // port is switched off, so the data gate stays open this many cycles after
-  // the last word, enough for a sample clock down to about 1.8 MHz.
-  localparam logic [5:0] SAMPLE_DRAIN = 6'd63;
 
   // A START right after a STOP would otherwise take words from before the
   // STOP, with samples missing behind them. It arms only once the port has
@@ -117,7 +116,7 @@ module seq (
   assign smp_pop   = !smp_empty && !word_valid && !in_valid;
   assign word_trig = word[24];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_ctrl or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
     end else begin
@@ -125,7 +124,7 @@ module seq (
     end
   end
 
-  always_ff @(posedge clk_data) begin
+  always_ff @(posedge clk_record) begin
     if (smp_pop) begin
       word <= {smp_word[56], smp_word[23:0]};
     end
@@ -230,7 +229,7 @@ module seq (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_ctrl or negedge rst_n) begin
     if (!rst_n) begin
       state        <= IDLE;
       continuous   <= 1'b0;
@@ -273,7 +272,7 @@ module seq (
   end
 
   // START held until the port is quiet
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_ctrl or negedge rst_n) begin
     if (!rst_n) begin
       start_wait  <= 1'b0;
       start_flush <= 3'd0;
@@ -292,7 +291,7 @@ module seq (
   end
 
   // Trigger and capture delay, sample index
-  always_ff @(posedge clk_data or negedge rst_n) begin
+  always_ff @(posedge clk_record or negedge rst_n) begin
     if (!rst_n) begin
       delay_left <= 16'd0;
       sample_n   <= 10'd0;
@@ -361,8 +360,15 @@ module seq (
   assign clear_peak = clear_pending && !peak_busy && !pk_valid;
   assign result_now = peak_done && pk_valid && pk_last && !(dead && pk_tag == dead_tag);
 
+  // The next symbol's last stage waits for the peak run of a finished pair,
+  // which starts only after the pair's last accumulator write
+  logic fft_hold_next;
+
+  assign fft_hold_next = (fft_done && fft_down) || (acc_valid && acc_down && !acc_done) || start_peak
+                      || (pk_valid && !peak_done);
+
   // Waiting for the mixer
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_ctrl or negedge rst_n) begin
     if (!rst_n) begin
       pend_valid <= 1'b0;
       pend_src   <= 2'd0;
@@ -387,7 +393,7 @@ module seq (
   assign fft_work  = next_buffer(pend_src, 2'd1);
   assign fft_sym_m = pend_m;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_ctrl or negedge rst_n) begin
     if (!rst_n) begin
       fft_valid     <= 1'b0;
       fft_seen_busy <= 1'b0;
@@ -415,7 +421,7 @@ module seq (
   end
 
   // Rotator and accumulator
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_ctrl or negedge rst_n) begin
     if (!rst_n) begin
       acc_valid <= 1'b0;
       acc_down  <= 1'b0;
@@ -451,7 +457,7 @@ module seq (
   end
 
   // Symbol time from the last mixer write to the last accumulator write
-  always_ff @(posedge clk_data or negedge rst_n) begin
+  always_ff @(posedge clk_record or negedge rst_n) begin
     if (!rst_n) begin
       symbol_cycles <= 16'd0;
     end else if (acc_done && acc_valid && acc_timer > symbol_cycles) begin
@@ -460,7 +466,7 @@ module seq (
   end
 
   // Peak run
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_ctrl or negedge rst_n) begin
     if (!rst_n) begin
       pk_valid      <= 1'b0;
       pk_last       <= 1'b0;
@@ -486,12 +492,7 @@ module seq (
         clear_pending <= 1'b0;
       end
 
-      // The next symbol's last stage waits for the peak run of a finished
-      // pair, which starts only after the pair's last accumulator write
-      fft_hold_last <= (fft_done && fft_down)
-                    || (acc_valid && acc_down && !acc_done)
-                    || start_peak
-                    || (pk_valid && !peak_done);
+      fft_hold_last <= fft_hold_next;
     end
   end
 
@@ -544,7 +545,7 @@ module seq (
   assign byte_difference = {2'd0, res_trig[7:0]} - {2'd0, span_byte} - {2'd0, delay_byte}
                          - {8'd0, trig_borrow};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_ctrl or negedge rst_n) begin
     if (!rst_n) begin
       trig_step   <= 3'd0;
       trig_borrow <= 2'd0;
@@ -557,7 +558,7 @@ module seq (
     end
   end
 
-  always_ff @(posedge clk_data or negedge rst_n) begin
+  always_ff @(posedge clk_record or negedge rst_n) begin
     if (!rst_n) begin
       res_trig <= 32'd0;
     end else if (last_pop) begin
@@ -567,7 +568,7 @@ module seq (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_ctrl or negedge rst_n) begin
     if (!rst_n) begin
       result_pending <= 1'b0;
       ev_result      <= 1'b0;
@@ -584,7 +585,7 @@ module seq (
   assign res_delay = cfg_delay;
 
   // An ended exchange reports once its symbols have drained
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_ctrl or negedge rst_n) begin
     if (!rst_n) begin
       dead         <= 1'b0;
       dead_tag     <= 1'b0;
@@ -621,7 +622,7 @@ module seq (
                       && !fft_busy && !peak_busy && !in_valid && mix_drain == 3'd0;
   assign start_bist    = bist_wait && datapath_idle;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_ctrl or negedge rst_n) begin
     if (!rst_n) begin
       bist_wait    <= 1'b0;
       bist_active  <= 1'b0;
@@ -660,9 +661,6 @@ module seq (
   logic       bist_active_next;
   logic       event_next;
   logic       pend_valid_next;
-  logic       trig_busy_next;
-  logic       data_busy;
-  logic [5:0] sample_drain;
 
   // Twiddle loads pass through the FFT. They are refused while an exchange
   // or BIST runs, so the FFT gate then ignores the packet controller.
@@ -673,24 +671,28 @@ module seq (
   assign bist_active_next = start_bist || (bist_active && !bist_done);
   assign event_next       = result_now || end_now || (bist_active && bist_done);
   assign pend_valid_next  = symbol_done || (pend_valid && !mix_last);
-  assign trig_busy_next   = last_pop || (trig_step != 3'd0 && trig_step != 3'd4);
-  assign data_busy        = state_next != IDLE || !smp_empty || sample_drain != 6'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sample_drain <= 6'd0;
-    end else if (state_next != IDLE || !smp_empty) begin
-      sample_drain <= SAMPLE_DRAIN;
-    end else if (sample_drain != 6'd0) begin
-      sample_drain <= sample_drain - 6'd1;
-    end
-  end
+  logic [10:0] enables_next;
+
+  assign enables_next = {
+    take || mix_drain != 3'd0,                                           // mixer
+    take || mix_drain != 3'd0 || fft_valid_next || twiddle_load,         // FFT
+    fft_valid_next || acc_valid_next,                                    // rotator
+    fft_valid_next || acc_valid_next || pk_valid_next,                   // accumulator
+    pk_valid_next || clear_peak || peak_busy,                            // peak unit
+    bist_active_next,                                                    // memory BIST
+    pkt_busy || in_nonempty || event_next,                               // packet controller
+    take || mix_drain != 3'd0 || fft_valid_next || bist_active_next,     // buffers
+    fft_valid_next || acc_valid_next || pk_valid_next || bist_active_next, // accumulators
+    fft_valid_next || twiddle_load || bist_active_next,                  // twiddle table
+    pend_valid_next || fft_valid_next || acc_valid_next                  // sequencer timers
+  };
 
   // Every gate is open during reset, so that each gated unit also takes its
   // reset at a clock edge. A simulation that starts with the reset already
   // low sees no falling edge, and behind a closed gate the unit would keep
   // its power-up state.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_ctrl or negedge rst_n) begin
     if (!rst_n) begin
       mix_drain  <= 3'd0;
       en_mixer   <= 1'b1;
@@ -712,21 +714,39 @@ module seq (
         mix_drain <= mix_drain - 3'd1;
       end
 
-      en_mixer   <= take || mix_drain != 3'd0;
-      en_fft     <= take || mix_drain != 3'd0 || fft_valid_next || twiddle_load;
-      en_bufs    <= take || mix_drain != 3'd0 || fft_valid_next || bist_active_next;
-      en_twiddle <= fft_valid_next || twiddle_load || bist_active_next;
-      en_rotator <= fft_valid_next || acc_valid_next;
-      en_accum   <= fft_valid_next || acc_valid_next || pk_valid_next;
-      en_accs    <= fft_valid_next || acc_valid_next || pk_valid_next || bist_active_next;
-      en_peak    <= pk_valid_next || clear_peak || peak_busy;
-      en_mbist   <= bist_active_next;
-      en_pkt     <= pkt_busy || in_nonempty || event_next;
-      en_data    <= data_busy || trig_busy_next || pend_valid_next || fft_valid_next
-                 || acc_valid_next;
+      {en_mixer, en_fft, en_rotator, en_accum, en_peak, en_mbist, en_pkt, en_bufs, en_accs, en_twiddle,
+       en_data} <= enables_next;
       smp_on     <= state_next != IDLE;
     end
   end
+
+  // The sample word, sample index, capture delay, trigger record and symbol
+  // time change only around a popped word, a trigger step or a finished
+  // symbol, so their gate follows those strobes in the same cycle.
+  assign en_record = !rst_n || smp_pop || word_valid || trig_step != 3'd0 || (acc_done && acc_valid);
+
+  // The control registers hold while the sequencer is at rest: no exchange,
+  // BIST or event in flight, every unit enable low and no input that could
+  // start one. Any other cycle opens their gate.
+  logic at_rest;
+  logic inputs_quiet;
+
+  assign at_rest = state == IDLE && !start_wait && start_flush == 3'd0 && !word_valid && !in_valid
+                && !pend_valid && !fft_valid && !acc_valid && !pk_valid
+                && !fft_start && !peak_start && !peak_clear && !fft_hold_last && !clear_pending
+                && trig_step == 3'd0 && !result_pending && !ev_result
+                && !dead && !ev_overrun && !ev_aborted
+                && !bist_wait && !bist_active && !bist_start && !ev_bist_done
+                && mix_drain == 3'd0 && !smp_on
+                && !en_mixer && !en_fft && !en_rotator && !en_accum && !en_peak && !en_mbist
+                && !en_pkt && !en_bufs && !en_accs && !en_twiddle && !en_data;
+
+  assign inputs_quiet = smp_empty && !smp_on_seen && smp_rst == smp_rst_seen
+                     && !cmd_start && !cmd_stop && !cmd_bist
+                     && !mix_last && !fft_busy && !acc_done && !peak_busy && !peak_done && !bist_done
+                     && !pkt_busy && !in_nonempty;
+
+  assign en_ctrl = !rst_n || !(at_rest && inputs_quiet);
 
   // ==========================================================================
   // Assertions
@@ -764,8 +784,29 @@ module seq (
     bist_active |-> state == IDLE && !in_valid);
 
   a_data_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
-    smp_pop || take || trigger_seen || (word_valid && state == DELAY) || start_fft
-    || fft_valid || acc_valid || last_pop || trig_step != 3'd0 |-> en_data);
+    start_fft || fft_valid || acc_valid |-> en_data);
+
+  a_record_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+    smp_pop || take || trigger_seen || (word_valid && state == DELAY) || last_pop
+    || trig_step != 3'd0 || (acc_done && acc_valid) |-> en_record);
+
+  // Each term is a condition under which a register behind the control gate
+  // takes a new value
+  a_ctrl_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+    state_next != state || smp_rst != smp_rst_seen || take != in_valid || smp_pop != word_valid
+    || start_accepted || arm || cmd_stop || abort || overrun || capture_first || symbol_done
+    || smp_on_seen || !smp_empty || start_flush != 3'd0
+    || mix_last || start_fft != fft_start || start_fft || fft_valid || acc_valid
+    || start_peak != peak_start || clear_peak != peak_clear || peak_done || pk_valid
+    || fft_hold_next != fft_hold_last || clear_pending
+    || last_pop || trig_step != 3'd0 || result_now != ev_result || result_pending
+    || end_now != ev_overrun && dead_overrun || end_now != ev_aborted && !dead_overrun || dead
+    || cmd_bist || start_bist != bist_start || bist_active || bist_wait
+    || (bist_active && bist_done) != ev_bist_done
+    || take || mix_drain != 3'd0 || (state_next != IDLE) != smp_on
+    || enables_next != {en_mixer, en_fft, en_rotator, en_accum, en_peak, en_mbist, en_pkt,
+                        en_bufs, en_accs, en_twiddle, en_data}
+    |-> en_ctrl);
   // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -64,4 +64,6 @@ run    date        commit   stage         WNS ns   TNS ns  hold    overflow  DRC
                                                                                                 faults and die-area goal pass
 021    2026-12-21  bb8ecd7  power         n/a      n/a     n/a     n/a       n/a    n/a         1.0 rebuilt: power by kind, 93% of idle
                                                                                                 is clock, 0.41 mW in 82 sequencer flops
+023    2026-12-21  (this)   route         +0.984   0.000   +0.059  0         n/a    n/a         sequencer control and record gates, host
+                                                                                                input gate: idle 0.971 mW routed (6.0%)
 =====  ==========  =======  ============  =======  ======  ======  ========  =====  ==========  ==========================================

@@ -145,6 +145,16 @@ expect_fail "mutant proofs, empty table" \
 expect_fail "power kinds, missing power work folder" \
   python3 scripts/power_kinds.py --work "$work/missing" --report "$work/power_kinds.txt"
 
+# ---- Clock-gate assertions -------------------------------------------------
+
+# Leaving the BIST command out of the control gate's enable is covered by the
+# packet controller's busy term, so its assertion never fires
+expect_fail "gate assertions, a narrowing that another term covers" \
+  python3 scripts/gate_asserts.py --simulator "$BENCH_SIMULATOR" --patches tests/ownchecks/gates_covered \
+  --work "$work/gates"
+expect_fail "gate assertions, no patch" \
+  python3 scripts/gate_asserts.py --simulator "$BENCH_SIMULATOR" --patches "$work/missing" --work "$work/gates"
+
 if [ "$failures" -ne 0 ]; then
   echo "FAIL  bad_inputs  $failures cases were not rejected"
   exit 1
