@@ -210,7 +210,8 @@ $(FINAL_DIR)/gusty_tof.gds: $(GDS_DIR)/merged.gds $(FINAL_DIR)/gusty_tof.def scr
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES   := func shift
-HANDOFF_REPORTS := power.txt gated_share.txt ir.txt ir_VDD.png ir_VSS.png port_skew.txt scan_chains.txt
+HANDOFF_REPORTS := power.txt power_kinds.txt decap_cap.txt gated_share.txt ir.txt ir_VDD.png ir_VSS.png \
+                   port_skew.txt scan_chains.txt
 
 .PHONY: handoff
 
@@ -299,11 +300,11 @@ CHECK_SPEF    ?=
 CHECK_NETLIST ?= $(SYNTH_DIR)/gusty_tof.v
 CHECK_DIR     := $(BUILD)/checks
 
-.PHONY: own-checks gated-share xprop-check port-skew power-report power-kinds ir-map own-checks-inputs
+.PHONY: own-checks gated-share xprop-check port-skew power-report power-kinds ir-map decap-cap own-checks-inputs
 
 # Every check runs, and the target fails if any of them failed
 own-checks:
-	@status=0; for check in gated-share xprop-check port-skew power-report power-kinds ir-map; do \
+	@status=0; for check in gated-share xprop-check port-skew power-report power-kinds ir-map decap-cap; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 gated-share: $(CHECK_NETLIST)
@@ -332,6 +333,12 @@ ir-map:
 	IR_DEF=$(CHECK_DEF) IR_SPEF="$(CHECK_SPEF)" IR_SAIF=$(CHECK_DIR)/power/full.pin.saif IR_OUT=$(REPORT_DIR) \
 	  IR_LIMITS=signoff/gusty_tof.limits.toml QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/ir_map.tcl
+
+# Supply capacitance and leakage of the kit's decap cells from the device
+# models, and their total on the die
+.PHONY: decap-cap
+decap-cap:
+	python3 scripts/decap_cap.py $(CHECK_DIR)/decap --report $(REPORT_DIR)/decap_cap.txt --def $(CHECK_DEF)
 
 # Mutated modules proved equal to the RTL, or found different, as listed in
 # tests/mutants/proofs.txt

@@ -20,12 +20,13 @@ table lists the files.
 file                                   content
 =====================================  ==========================================
 gusty_tof.gds                          layout with seal ring and fill
-gusty_tof.def                          routed database, fill cells included
+gusty_tof.def                          routed database, decap and fill cells
+                                       included
 gusty_tof.lef                          abstract: die outline, signal and
                                        supply pins on the bond pads, every
                                        layer blocked over the die
-gusty_tof.v                            routed netlist without fill cells and
-                                       bond pads
+gusty_tof.v                            routed netlist without decap and fill
+                                       cells and bond pads
 gusty_tof.spef                         parasitics of every net, extracted with
                                        the kit's nominal rules
 gusty_tof_func.sdc,                    constraints of each mode as the layout
@@ -37,6 +38,9 @@ gusty_tof_MODE_CORNER.lib              Liberty model of the chip for each mode
                                        fast_1p32V_m40C)
 power.txt                              standard cell power of the three
                                        workloads, SRAM power and enable counts
+power_kinds.txt                        the same power by kind and by unit
+decap_cap.txt                          decap cells on the die and their
+                                       capacitance
 gated_share.txt                        flops behind unit-level clock gates
 ir.txt, ir_VDD.png, ir_VSS.png         static IR drop and its maps
 port_skew.txt                          clock arrival at the port registers
@@ -103,6 +107,12 @@ toggles every `hclk` cycle. Four of the nine pairs of I/O supply pads lie
 beside the outputs, on the south side and at its two corners. Bonded with
 up to 5.3 nH each, they keep ground bounce within 0.4 V. Each 10 nF of
 decoupling at the IOVDD pins drops by 36 mV per such edge.
+
+The core supply has 2.95 nF of on-die decoupling between VDD and VSS, in
+86,396 decap cells spread over the standard-cell rows (doc/spec.rst section
+5.2, typical corner). It leaks 0.066 mW at 1.2 V and 25 C. Board decoupling
+of VDD is sized with this capacitance in parallel. At idle the core draws
+0.86 mA from VDD for its standard cells.
 
 The three functional clocks are asynchronous to one another. Each domain
 leaves reset on the second rising edge of its own clock after its reset pin

@@ -483,6 +483,49 @@ link (u_cg_link_in)         with a byte on the pins, and took 0.12 mW of the
                             link's 0.16 mW on the free hclk
 ==========================  ==================================================
 
+The routed layout of release 1.1 gives the figures below, at the typical
+corner with extracted parasitics and decap fill (run 024).
+
+==============  ===========  ===========  =================
+workload        release 1.0  release 1.1  limit
+==============  ===========  ===========  =================
+full load       16.746 mW    16.110 mW    16.746 mW
+partial load    6.879 mW     5.950 mW     6.879 mW
+idle            1.674 mW     1.036 mW     1.25 mW
+idle / full     10.0%        6.4%         15%
+partial / full  41.1%        36.9%        45%
+gated flops     93.6%        96.5%        90%
+==============  ===========  ===========  =================
+
+5.2 Decoupling
+-------------------------------------------------------------------------------
+
+Every gap of four sites or more between the placed cells holds decap cells,
+`sg13g2_decap_8` (7 sites) and `sg13g2_decap_4` (4 sites), and plain fill
+takes what is left. The release 1.1 layout holds 79,875 decap_8 and 6,521
+decap_4 cells in 1,061,803 um2, 96% of the free row area, beside 16,227 plain
+fill cells in 43,308 um2.
+
+The capacitance between VDD and VSS of each cell was simulated in ngspice
+with the kit's PSP transistor models at the typical corner (section mos_tt,
+25 C). The cell's transistors come from the kit's CDL netlist. VDD is held at
+1.2 V with a 1 mV AC source, and C = Im(Y) / (2 pi f) is read from the
+admittance at 1 MHz and at 100 MHz, which agree. `make decap-cap` repeats the
+simulation and counts the cells in the layout.
+
+==============  ========  =======  ===========  ============  =========
+cell            area um2  C fF     C per um2    count         total nF
+==============  ========  =======  ===========  ============  =========
+sg13g2_decap_8  12.70     35.47    2.79 fF      79,875        2.834
+sg13g2_decap_4  7.26      17.92    2.47 fF      6,521         0.117
+total                                           86,396        2.950
+==============  ========  =======  ===========  ============  =========
+
+Each value is 74% of the gate oxide capacitance Cox W L that the models'
+oxide thickness gives, as expected for a gate in inversion. The decap cells
+leak 0.066 mW in all, within 1.5% of the kit's Liberty leakage, and that
+leakage is part of the standard-cell power of every workload above.
+
 6 Test
 ===============================================================================
 

@@ -7,14 +7,13 @@ source flow/setup.tcl
 set_propagated_clock [all_clocks]
 
 set reports $::env(REPORT_DIR)
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ----------------------------------------------------------------------------
 # Fill cells
 # ----------------------------------------------------------------------------
 
-# Plain fill cells only. The kit's decap cells break rule M1.b beside some
-# cells.
+# Decap cells take every gap of four sites or more, and plain fill the rest
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

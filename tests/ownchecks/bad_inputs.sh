@@ -145,6 +145,13 @@ expect_fail "mutant proofs, empty table" \
 expect_fail "power kinds, missing power work folder" \
   python3 scripts/power_kinds.py --work "$work/missing" --report "$work/power_kinds.txt"
 
+# ---- Decap capacitance -----------------------------------------------------
+
+expect_fail "decap capacitance, a cell the kit does not have" \
+  python3 scripts/decap_cap.py "$work/decap" --report "$work/decap_cap.txt" --cells sg13g2_decap_8 sg13g2_decap_16
+expect_fail "decap capacitance, missing layout" \
+  python3 scripts/decap_cap.py "$work/decap" --report "$work/decap_cap.txt" --def "$missing"
+
 # ---- Clock-gate assertions -------------------------------------------------
 
 # Leaving the BIST command out of the control gate's enable is covered by the
