@@ -89,3 +89,41 @@ R2-4   hrst_n alone clears the framing,     serious   hrst_n aborts the packet i
        and a host that continues its                  progress both ways and the      packet parser on both links
        packet is read out of step                     host restarts its framing
 =====  ===================================  ========  ==============================  ===============================
+
+3 Review of the release 1.1 plan
+===============================================================================
+
+The plan for the first release after 1.0 first held spare cells, a revision
+register and a metal-only change besides the power work. Its review found the
+cases listed in the next table. The plan dropped the spare cells, the revision
+register and the metal-only change, so four findings need no fix of their own.
+
+=====  ===================================  ========  ==============================  ===============================
+item   failing case                         severity  fix                             covered by
+=====  ===================================  ========  ==============================  ===============================
+DR-12  the frozen-layout check of a         serious   none needed: the metal-only     not applicable; a later ECO
+       metal-only change compares each                change is dropped (DR-16)       starts from the finished
+       cell's type and place, so rewired                                              database and names only what
+       spares and the named exceptions                                                it changes
+       fail it, and a start taken before
+       fill reads every fill cell as new
+DR-13  spare flops with tied clocks fail    serious   none needed: no spare cells     the placed-design check and the
+       the placed-design check, and one               (DR-16)                         scan shift of all eight chains
+       put into service would sit outside                                             on the 1.1 layout
+       the eight scan chains
+DR-14  an ECO that edits rtl/ in place      serious   section 10 of the plan states   not applicable to 1.1, which is
+       leaves no clean checkout that                  the ECO form: frozen RTL and    a full release; release 1.0
+       rebuilds the frozen start, and the             scripts, patches in eco/, an    stays buildable from its commit
+       earlier configuration judges the               own configuration with a
+       new RTL                                        frozen table
+DR-15  a metal-only change cannot mend a    serious   none needed: no metal-only      not applicable
+       hold or antenna miss, because no               release is planned (DR-16)
+       cell may be added or resized and
+       the free sites hold decap
+DR-16  about 530 spare cells with open      serious   spare cells, the revision       the decap fill: run 022 (the
+       outputs break the rule that every              register and the metal-only     DRC of decap beside every cell
+       cell serves the function, and a                change are removed; 1.1 is      of the 1.0 layout, no marker),
+       change whose only content is its               decap fill and standard-cell    run 024 (the fill of the 1.1
+       own revision is a demonstration                power recovery                  layout) and the DRC of release
+                                                                                      run 025
+=====  ===================================  ========  ==============================  ===============================

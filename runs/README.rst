@@ -64,6 +64,10 @@ run    date        commit   stage         WNS ns   TNS ns  hold    overflow  DRC
                                                                                                 faults and die-area goal pass
 021    2026-12-21  bb8ecd7  power         n/a      n/a     n/a     n/a       n/a    n/a         1.0 rebuilt: power by kind, 93% of idle
                                                                                                 is clock, 0.41 mW in 82 sequencer flops
-023    2026-12-21  (this)   route         +0.984   0.000   +0.059  0         n/a    n/a         sequencer control and record gates, host
+022    2026-12-21  bb8ecd7  DRC           n/a      n/a     n/a     n/a       0      n/a         1.0 layout with decap ahead of fill: no
+                                                                                                M1.b marker, decap wherever it fits
+023    2026-12-21  32b824c  route         +0.984   0.000   +0.059  0         n/a    n/a         sequencer control and record gates, host
                                                                                                 input gate: idle 0.971 mW routed (6.0%)
+024    2026-12-21  a8a609c  GDS           +0.984   0.000   +0.059  0         n/a    644,214     decap fill, 2.950 nF: idle 1.036 mW
+                                                                                                (6.4%), full 16.110, partial 5.950
 =====  ==========  =======  ============  =======  ======  ======  ========  =====  ==========  ==========================================
