@@ -135,8 +135,8 @@ failing memory (doc/interface.rst section 4.3).
 5 Status
 ===============================================================================
 
-The chip is not signed off, as the README states. Release 1.0 comes from
-run 020, which passed every check but mutants and failed that one at the
-release bars. The views of release 1.0 were written from the database of run
-020, and runs/020_release.rst lists their SHA-256 sums. They carry no figure
-of their own.
+The chip is not signed off, as the README states. Release 1.1 comes from
+run 025, which passed every check but mutants and failed that one at the
+release bars. Its views were written from the database of run 025, and
+runs/025_release.rst lists their SHA-256 sums. Release 1.0 and its views
+come from run 020 and commit bb8ecd7. The views carry no figure of their own.

@@ -39,18 +39,18 @@ table and marked nothing, nor did any other rule of the front-end tables
 (active, contact, poly, latch-up and the rest). The deck marks only what it
 marks on every layout of this chip, outside the standard-cell rows.
 
-=============  =====  ====================================  ===========================
+=============  =====  ====================================  ============================
 rule           count  where                                 one marker (um)
-=============  =====  ====================================  ===========================
+=============  =====  ====================================  ============================
 Pad.fR_M2        576  recommended exit length at the bond   (1313.6, 143) to (1347, 147)
                       pads, Metal2
-Pad.fR_M3 to       72  the same on Metal3 to TopMetal1,     (331, 143) to (401, 147)
+Pad.fR_M3 to      72  the same on Metal3 to TopMetal1,      (331, 143) to (401, 147)
 Pad.fR_TM1            each
 Pad.fR_TM2       117  the same on TopMetal2                 (1277, 143) to (1347, 147)
 NW.b1          1,002  inside the SRAMs of rows A2 and B1,   (1783.8, 1316.28) to
                       from the reduced macro layout (run    (1785.46, 1462.18)
                       016)
-=============  =====  ====================================  ===========================
+=============  =====  ====================================  ============================
 
 Why the cells should not clash bears this out. The Metal1 of `sg13g2_decap_8`
 keeps 0.175 um from its left edge and 0.155 um from its right edge below the

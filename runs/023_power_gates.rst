@@ -46,7 +46,7 @@ step                          full load  partial load  idle    gated
 ============================  =========  ============  ======  =====
 release 1.0                      12.949         5.652   1.101  93.6%
 input gate of the host link      12.826         5.532   0.975  94.7%
-record gate, data gate            12.356         4.873   0.945  94.8%
+record gate, data gate           12.356         4.873   0.945  94.8%
 narrowed
 control gate                     12.326         4.873   0.527  96.5%
 ============================  =========  ============  ======  =====

@@ -70,4 +70,7 @@ run    date        commit   stage         WNS ns   TNS ns  hold    overflow  DRC
                                                                                                 input gate: idle 0.971 mW routed (6.0%)
 024    2026-12-21  a8a609c  GDS           +0.984   0.000   +0.059  0         n/a    644,214     decap fill, 2.950 nF: idle 1.036 mW
                                                                                                 (6.4%), full 16.110, partial 5.950
+025    2026-12-21  af131ce  release       +0.984   0.000   +0.059  0         0      644,214     release candidate 1.1: open on mutants
+                                                                                                alone (24 of 30), FAIL on it at --release;
+                                                                                                power targets met, 2.950 nF of decap
 =====  ==========  =======  ============  =======  ======  ======  ========  =====  ==========  ==========================================
