@@ -96,7 +96,24 @@ layout, and all passed::
 
 The own IR map puts more drop on VDD than in run 020 (0.420% against
 0.305%), while sign-off's IR check gives 0.22% in both. Both lie far below
-the 1.6% limit. The cause of the own map's rise was not looked into.
+the 1.6% limit. The own map was run again on the 1.0 layout of run 021, with
+plain fill and with the decap fill of run 022, from the full-load activity of
+each. The rise comes with the decap fill, and the clock gates take part of it
+back.
+
+=====================  ==============  ================  =====================
+layout                 worst VDD drop  average VDD drop  worst node (um)
+=====================  ==============  ================  =====================
+1.0, plain fill        0.305%          1.32 mV           (1371.8, 1508.2)
+1.0, decap fill        0.616%          1.31 mV           (1216.6, 1115.7)
+1.1, decap fill        0.420%          1.26 mV           (714.7, 1561.1)
+=====================  ==============  ================  =====================
+
+The average drop does not move, and the decap cells draw only their 0.066 mW
+of leakage, yet the worst node lands elsewhere in each layout. Why the
+solver's worst node moves with the fill was not found. Sign-off's own IR
+check, which reads the drop at the logic cells, gives 0.22% on the 1.1
+layout.
 
 CI ran through .ci/run with an empty HOME in a fresh clone of c6d599b (this
 candidate with the tool table of tools/README.rst): 6 passed in 464 s.
