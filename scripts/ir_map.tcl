@@ -48,6 +48,15 @@ read_def $::env(IR_DEF)
 set block [ord::get_db_block]
 
 read_sdc constraints/func.sdc
+
+# setRC.tcl puts its per-micron wire values into the layer resistances that
+# the IR solver reads, ten times the kit's Metal1 sheet resistance and a tenth
+# of its via resistance. The LEF values are kept here and put back once the
+# parasitics are in.
+set tech [ord::get_db_tech]
+foreach layer [$tech getLayers] {
+  set sheet([$layer getName]) [$layer getResistance]
+}
 source $platform/setRC.tcl
 
 # ---- Parasitics and activity -----------------------------------------------
@@ -69,6 +78,23 @@ if {[info exists ::env(IR_SPEF)] && $::env(IR_SPEF) ne ""} {
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
+}
+
+# Solver resistances from the LEF
+foreach layer [$tech getLayers] {
+  set name [$layer getName]
+  if {$sheet($name) <= 0.0} {
+    continue
+  }
+  if {[$layer getType] eq "ROUTING"} {
+    set per_meter [expr {$sheet($name) / [ord::dbu_to_microns [$layer getWidth]] * 1e6}]
+    set_layer_rc -layer $name -resistance [sta::resistance_sta_ui [expr {$per_meter * [sta::distance_ui_sta 1.0]}]]
+  } elseif {[$layer getType] eq "CUT"} {
+    set_layer_rc -via $name -resistance [sta::resistance_sta_ui $sheet($name)]
+  }
+  if {abs([$layer getResistance] - $sheet($name)) > 1e-6 * $sheet($name)} {
+    fail "resistance of $name is [$layer getResistance], not $sheet($name) as in the LEF"
+  }
 }
 
 read_saif -scope gusty_tof $::env(IR_SAIF)
