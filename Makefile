@@ -300,11 +300,12 @@ CHECK_SPEF    ?=
 CHECK_NETLIST ?= $(SYNTH_DIR)/gusty_tof.v
 CHECK_DIR     := $(BUILD)/checks
 
-.PHONY: own-checks gated-share xprop-check port-skew power-report power-kinds ir-map decap-cap own-checks-inputs
+.PHONY: own-checks gated-share xprop-check port-skew clock-tree power-report power-kinds ir-map decap-cap \
+  own-checks-inputs
 
 # Every check runs, and the target fails if any of them failed
 own-checks:
-	@status=0; for check in gated-share xprop-check port-skew power-report power-kinds ir-map decap-cap; do \
+	@status=0; for check in gated-share xprop-check port-skew power-report clock-tree power-kinds ir-map decap-cap; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 gated-share: $(CHECK_NETLIST)
@@ -319,6 +320,15 @@ port-skew:
 	SKEW_DEF=$(CHECK_DEF) SKEW_SPEF="$(CHECK_SPEF)" SKEW_REPORT=$(REPORT_DIR)/port_skew.txt \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/port_skew.tcl
 
+# Clock power by level is added when the power work folder holds the
+# per-instance power of every load
+CLOCK_POWER ?= $(if $(wildcard $(CHECK_DIR)/power/idle.instances.txt),$(CHECK_DIR)/power)
+
+clock-tree:
+	@mkdir -p $(REPORT_DIR)
+	TREE_DEF=$(CHECK_DEF) TREE_SPEF="$(CHECK_SPEF)" TREE_POWER="$(CLOCK_POWER)" TREE_REPORT=$(REPORT_DIR)/clock_tree.txt \
+	  $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/clock_tree.tcl
+
 power-report:
 	python3 scripts/power_report.py --def $(CHECK_DEF) --spef "$(CHECK_SPEF)" --work $(CHECK_DIR)/power \
 	  --report $(REPORT_DIR)/power.txt --jobs $(THREADS) --openroad "$(OPENROAD)" \
@@ -327,6 +337,12 @@ power-report:
 # Standard-cell power of the last power report, by kind and by unit
 power-kinds:
 	python3 scripts/power_kinds.py --work $(CHECK_DIR)/power --report $(REPORT_DIR)/power_kinds.txt
+
+# Flops behind each clock gate with the duty of its enable, from the last
+# power report
+.PHONY: gate-banks
+gate-banks:
+	python3 scripts/gate_banks.py --work $(CHECK_DIR)/power --report $(REPORT_DIR)/gate_banks.txt
 
 ir-map:
 	@mkdir -p $(REPORT_DIR)
@@ -349,7 +365,7 @@ mutant-proofs:
 # Each check must reject a missing or bad input
 own-checks-inputs:
 	WORK=$(CHECK_DIR)/bad_inputs SIMULATOR="$(GATE_SIM)" BENCH_SIMULATOR="$(BENCH_SIM)" OPENROAD="$(OPENROAD)" \
-	  bash tests/ownchecks/bad_inputs.sh
+	  CTS_DEF=$(LAYOUT_DIR)/3_cts.def bash tests/ownchecks/bad_inputs.sh
 
 # ----------------------------------------------------------------------------
 # Memory BIST

@@ -13,6 +13,8 @@ import sys
 PLATFORM_LIB = "platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 GATE_PATTERN = "u_core.u_cg_*"
 SHARE_MIN    = 90.0
+PAD          = "sg13g2_IOPad"
+ERRORS       = ("cell", "loop")
 
 
 class CheckError(Exception):
@@ -31,7 +33,9 @@ class CellLibrary:
         self.flop_clock = {}
         self.latches = set()
         self.clock_gates = set()
+        self.gate_pins = {}
         self.followers = {}
+        self.muxes = {}
 
     def read(self, path):
         try:
@@ -48,7 +52,9 @@ class CellLibrary:
     def _read_cell(self, name, body):
         pins = {}
         functions = {}
+        headers = []
         for match in re.finditer(r'\bpin\s*\(\s*"?([\w$]+)"?\s*\)\s*\{', body):
+            headers.append((match.start(), match.group(1)))
             block = body[match.end():match.end() + 4000]
             direction = re.search(r'\bdirection\s*:\s*"?(\w+)"?', block)
             function = re.search(r'\bfunction\s*:\s*"([^"]*)"', block.split("timing")[0])
@@ -70,6 +76,14 @@ class CellLibrary:
             self.latches.add(name)
         if "clock_gating_integrated_cell" in body:
             self.clock_gates.add(name)
+            roles = {}
+            for role in ("clock_gate_clock_pin", "clock_gate_out_pin"):
+                found = re.search(role + r'\s*:\s*"?true', body)
+                owners = [pin for start, pin in headers if found and start < found.start()]
+                if owners:
+                    roles[role] = owners[-1]
+            if len(roles) == 2:
+                self.gate_pins[name] = (roles["clock_gate_clock_pin"], roles["clock_gate_out_pin"])
 
         # Buffers and inverters pass a clock on unchanged in kind
         inputs = [pin for pin, kind in pins.items() if kind == "input"]
@@ -78,6 +92,12 @@ class CellLibrary:
             function = re.sub(r"[()]", "", functions.get(outputs[0], ""))
             if function in (inputs[0], "!" + inputs[0], inputs[0] + "'"):
                 self.followers[name] = (inputs[0], outputs[0])
+
+        # Two-input muxes as (select, input at select low, input at select high)
+        if len(inputs) == 3 and len(outputs) == 1 and not flop:
+            mux = re.fullmatch(r"\(!(\w+)\*(\w+)\)\+\((\w+)\*(\w+)\)", functions.get(outputs[0], ""))
+            if mux and mux.group(1) == mux.group(3):
+                self.muxes[name] = (mux.group(1), mux.group(2), mux.group(4))
 
     def direction(self, cell, pin):
         return self.directions.get(cell, {}).get(pin)
@@ -300,43 +320,115 @@ def drivers(netlist, library):
     return driven
 
 
-def clock_root(net, netlist, library, driven):
-    """First cell up the clock net that is neither a buffer nor an inverter."""
-    for _ in range(256):
-        if net not in driven:
-            return ("port" if net.split("[")[0] in netlist.ports else "undriven"), net
-        instance, pin = driven[net]
+ClockPath = collections.namedtuple("ClockPath", "root units inferred")
+
+
+class ClockTracer:
+    """Walk from a clock net up to its root, through followers, muxes and gates."""
+
+    def __init__(self, netlist, library, driven, pattern=GATE_PATTERN):
+        self.netlist = netlist
+        self.library = library
+        self.driven = driven
+        self.pattern = pattern.replace("/", ".")
+        self.known = {}
+        self.open = set()
+
+    def trace(self, net):
+        path = self.known.get(net)
+        if path is not None:
+            return path
+        if net in self.open:
+            return ClockPath(("loop", net), (), ())
+        self.open.add(net)
+        try:
+            path = self._step(net)
+        except RecursionError:
+            raise CheckError(f"clock path through {net} is too deep to walk")
+        finally:
+            self.open.discard(net)
+        self.known[net] = path
+        return path
+
+    def _step(self, net):
+        if net not in self.driven:
+            kind = "port" if net.split("[")[0] in self.netlist.ports else "undriven"
+            return ClockPath((kind, net), (), ())
+        instance, pin = self.driven[net]
         if instance == "=":
-            net = pin
-            continue
-        cell, pins = netlist.instances[instance]
+            return self.trace(pin)
+        cell, pins = self.netlist.instances[instance]
+        library = self.library
+        if cell.startswith(PAD):
+            return ClockPath(("pad", instance), (), ())
+
         if cell in library.followers:
-            net = pins.get(library.followers[cell][0], "")
-            continue
-        if cell in library.clock_gates:
-            return "gate", instance
-        return "cell", f"{instance} ({cell})"
-    return "loop", net
+            return self.trace(pins.get(library.followers[cell][0], ""))
+
+        # The test clock muxes pass the functional clock at select low and the
+        # scan clock at select high. Gating is judged on the functional input
+        # only, and the scan input is walked as well so that it cannot hide an
+        # unknown cell.
+        if cell in library.muxes:
+            functional, scan = library.muxes[cell][1:]
+            scan_path = self.trace(pins.get(scan, ""))
+            if scan_path.root[0] in ERRORS:
+                return scan_path
+            return self.trace(pins.get(functional, ""))
+
+        if cell in library.gate_pins:
+            clock_in, clock_out = library.gate_pins[cell]
+            if pin != clock_out:
+                return ClockPath(("cell", f"{instance} ({cell}, pin {pin})"), (), ())
+            upstream = self.trace(pins.get(clock_in, ""))
+            if upstream.root[0] in ERRORS:
+                return upstream
+            if fnmatch.fnmatchcase(instance.replace("/", "."), self.pattern):
+                return upstream._replace(units=(instance,) + upstream.units)
+            return upstream._replace(inferred=(instance,) + upstream.inferred)
+
+        return ClockPath(("cell", f"{instance} ({cell})"), (), ())
+
+
+def clock_root(net, netlist, library, driven, pattern=GATE_PATTERN):
+    """("gate", nearest unit gate) when one is on the clock path, else the root or the fault."""
+    path = ClockTracer(netlist, library, driven, pattern).trace(net)
+    if path.units:
+        return "gate", path.units[0]
+    return path.root
 
 
 def gated_share(netlist, library, pattern=GATE_PATTERN):
-    driven = drivers(netlist, library)
+    tracer = ClockTracer(netlist, library, drivers(netlist, library), pattern)
     gates = collections.Counter()
     ungated = collections.Counter()
-    flops = 0
+    units = collections.defaultdict(collections.Counter)
     for name, (cell, pins) in netlist.instances.items():
         clock_pin = library.flop_clock.get(cell)
         if clock_pin is None:
             continue
-        flops += 1
-        kind, root = clock_root(pins.get(clock_pin, ""), netlist, library, driven)
-        if kind == "gate" and fnmatch.fnmatchcase(root.replace("/", "."), pattern):
-            gates[root] += 1
+        path = tracer.trace(pins.get(clock_pin, ""))
+        kind, where = path.root
+        if kind == "loop":
+            raise CheckError(f"clock path of {name} runs in a loop through net {where}")
+        if kind == "cell":
+            raise CheckError(f"clock path of {name} passes {where}, neither buffer, inverter, mux nor clock gate")
+
+        counts = units[unit_of(name)]
+        counts["flops"] += 1
+        if path.units:
+            gates[path.units[0]] += 1
+            counts["gated"] += 1
+            counts["inferred"] += bool(path.inferred)
         else:
             ungated[unit_of(name)] += 1
-    gated = sum(gates.values())
-    share = 100.0 * gated / flops if flops else 0.0
-    return {"flops": flops, "gated": gated, "share": share, "gates": gates, "ungated": ungated}
+            counts["free"] += bool(path.inferred)
+
+    totals = sum(units.values(), collections.Counter())
+    share = 100.0 * totals["gated"] / totals["flops"] if totals["flops"] else 0.0
+    return {"flops": totals["flops"], "gated": totals["gated"], "share": share, "gates": gates,
+            "ungated": ungated, "inferred": totals["inferred"], "inferred_ungated": totals["free"],
+            "units": units}
 
 
 def unit_of(instance):
@@ -360,13 +452,29 @@ def report(result, netlist_path, minimum):
              f"flops            {result['flops']}",
              f"gated flops      {result['gated']}",
              f"gated share %    {result['share']:.1f}",
+             f"inferred gated   {result['inferred']}",
+             f"inferred ungated {result['inferred_ungated']}",
              "",
              "flops by unit gate"]
     for gate, count in sorted(result["gates"].items()):
         lines.append(f"  {gate:<40s} {count:6d}")
     lines += ["", "ungated flops by unit"]
-    for unit, count in sorted(result["ungated"].items(), key=lambda item: -item[1]):
+    for unit, count in sorted(result["ungated"].items(), key=lambda item: (-item[1], item[0])):
         lines.append(f"  {unit:<40s} {count:6d}")
+
+    # Flops by unit
+    lines += ["",
+              "flops by unit, where inferred counts the gated flops that are also behind an inferred",
+              "gate and free the ungated flops behind an inferred gate",
+              "",
+              f"  {'unit':<32s} {'flops':>7s} {'gated':>7s} {'inferred':>9s} {'free':>7s}"]
+    columns = ("flops", "gated", "inferred", "free")
+    widths = (7, 7, 9, 7)
+    for unit, counts in sorted(result["units"].items()):
+        values = [counts[column] for column in columns]
+        lines.append(f"  {unit:<32s} " + " ".join(f"{value:{width}d}" for value, width in zip(values, widths)))
+    totals = (result["flops"], result["gated"], result["inferred"], result["inferred_ungated"])
+    lines.append(f"  {'total':<32s} " + " ".join(f"{value:{width}d}" for value, width in zip(totals, widths)))
     return lines
 
 
@@ -375,6 +483,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--liberty", action="append", help="standard cell Liberty (repeatable)")
     parser.add_argument("--minimum", type=float, default=SHARE_MIN)
+    parser.add_argument("--pattern", default=GATE_PATTERN, help="instance names of the unit gates")
     parser.add_argument("--report", help="also write the report here")
     args = parser.parse_args()
 
@@ -383,7 +492,7 @@ def main():
         for path in args.liberty or default_liberty():
             library.read(path)
         netlist = Netlist(args.netlist)
-        result = gated_share(netlist, library)
+        result = gated_share(netlist, library, args.pattern)
     except CheckError as error:
         print(f"FAIL  gated_share  {error}")
         return 1
@@ -394,7 +503,8 @@ def main():
     lines = report(result, args.netlist, args.minimum)
     verdict = "PASS" if result["share"] >= args.minimum else "FAIL"
     lines += ["", f"{verdict}  gated_share  {result['share']:.1f}% of {result['flops']} flops "
-                  f"behind {GATE_PATTERN} (at least {args.minimum:.0f}%)"]
+                  f"behind {args.pattern} (at least {args.minimum:.0f}%), "
+                  f"{result['inferred']} of them also behind an inferred gate"]
     print("\n".join(lines))
     if args.report:
         os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)

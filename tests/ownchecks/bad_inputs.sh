@@ -37,6 +37,16 @@ expect_fail "gated share, no netlist" \
 expect_fail "gated share, half the flops gated" \
   python3 scripts/gated_share.py tests/ownchecks/gated_half.v
 
+# Four flops behind an inferred gate on hclk, which has no unit gate, and one
+# behind a unit gate. The second netlist moves the inferred gate behind the
+# unit gate, which must pass
+expect_fail "gated share, inferred gate on a clock without unit gate" \
+  python3 scripts/gated_share.py tests/ownchecks/gated_inferred_free.v
+if ! python3 scripts/gated_share.py tests/ownchecks/gated_inferred_unit.v > /dev/null; then
+  echo "not accepted  gated share, inferred gate behind a unit gate"
+  failures=$((failures + 1))
+fi
+
 # ---- Four-state outputs ----------------------------------------------------
 
 expect_fail "xprop, missing netlist" \
@@ -52,6 +62,31 @@ expect_fail "power, missing layout" \
   --simulator "$SIMULATOR" --activity "" --openroad "$OPENROAD"
 expect_fail "port skew, missing layout" \
   env SKEW_DEF="$missing" SKEW_REPORT="$work/port_skew.txt" $OPENROAD -no_init -exit scripts/port_skew.tcl
+expect_fail "clock tree, missing layout" \
+  env TREE_DEF="$missing" TREE_REPORT="$work/clock_tree.txt" $OPENROAD -no_init -exit scripts/clock_tree.tcl
+
+# The clock pins of one leaf net of the placed tree moved onto another leaf
+# net, which then drives more than the kit's 8 loads
+cts_def=${CTS_DEF:-build/layout/3_cts.def}
+if [ -r "$cts_def" ]; then
+  python3 -c 'import re, sys
+text = open(sys.argv[1]).read()
+nets = [match for match in re.finditer(r"- (clknet_leaf_\S+) ([^;]*);", text)
+        if len(re.findall(r"\( \S+ CLK \)", match.group(2))) >= 4][:2]
+target, source = nets
+moved = re.findall(r"\( \S+ CLK \)", source.group(2))
+kept = re.sub(r"\( \S+ CLK \)\s*", "", source.group(2))
+grown = " ".join(moved) + " " + target.group(2)
+text = (text[:target.start()] + f"- {target.group(1)} {grown};" + text[target.end():source.start()]
+        + f"- {source.group(1)} {kept};" + text[source.end():])
+open(sys.argv[2], "w").write(text)' "$cts_def" "$work/crowded.def"
+  expect_fail "clock tree, a leaf net with more than 8 loads" \
+    env TREE_DEF="$work/crowded.def" TREE_REPORT="$work/clock_tree.txt" $OPENROAD -no_init -exit scripts/clock_tree.tcl
+else
+  echo "no input      clock tree, a leaf net with more than 8 loads: no $cts_def"
+  failures=$((failures + 1))
+fi
+
 expect_fail "scan shift, missing layout" \
   python3 scripts/scan_shift.py --def "$missing" --chains "$work/missing.txt" --out "$work/scan" \
   --simulator "$SIMULATOR"
@@ -145,6 +180,11 @@ expect_fail "mutant proofs, empty table" \
 expect_fail "power kinds, missing power work folder" \
   python3 scripts/power_kinds.py --work "$work/missing" --report "$work/power_kinds.txt"
 
+# ---- Clock-gate banks ------------------------------------------------------
+
+expect_fail "gate banks, missing power work folder" \
+  python3 scripts/gate_banks.py --work "$work/missing" --report "$work/gate_banks.txt"
+
 # ---- Decap capacitance -----------------------------------------------------
 
 expect_fail "decap capacitance, a cell the kit does not have" \
@@ -161,6 +201,23 @@ expect_fail "gate assertions, a narrowing that another term covers" \
   --work "$work/gates"
 expect_fail "gate assertions, no patch" \
   python3 scripts/gate_asserts.py --simulator "$BENCH_SIMULATOR" --patches "$work/missing" --work "$work/gates"
+
+# ---- Clock gates in reset -------------------------------------------------
+
+# Each netlist holds one inferred gate in front of four reset flops. Its
+# enable is a reset flop's Q in the first (shut in reset) and that Q inverted
+# in the second (open in reset), which must pass
+expect_fail "gate reset, an enable that is low in reset" \
+  python3 scripts/gate_reset.py --netlist tests/ownchecks/gate_reset_shut.v --check --report "$work/gate_reset.txt"
+expect_fail "gate reset, missing netlist" \
+  python3 scripts/gate_reset.py --netlist "$work/missing.v" --check --report "$work/gate_reset.txt"
+expect_fail "gate reset, netlist without an inferred gate" \
+  python3 scripts/gate_reset.py --netlist tests/ownchecks/gated_half.v --check --report "$work/gate_reset.txt"
+if ! python3 scripts/gate_reset.py --netlist tests/ownchecks/gate_reset_open.v --check \
+     --report "$work/gate_reset_open.txt" > /dev/null; then
+  echo "not accepted  gate reset, an enable that is high in reset"
+  failures=$((failures + 1))
+fi
 
 if [ "$failures" -ne 0 ]; then
   echo "FAIL  bad_inputs  $failures cases were not rejected"

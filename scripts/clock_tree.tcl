@@ -1,0 +1,666 @@
+# ----------------------------------------------------------------------------
+# clock_tree.tcl   clock tree cells, delays, wiring and power
+# ----------------------------------------------------------------------------
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set macros   {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set loads    {full partial idle}
+set failed   0
+
+proc fail {message} {
+  puts "FAIL  clock_tree  $message"
+  exit 1
+}
+
+# Skew bounds in ns, from the clock tree section of doc/spec.rst
+array set skew_bound {
+  clk      0.35
+  hclk     0.35
+  smp_clk  0.50
+}
+
+# The kit's fanout limit for a clock net
+set max_loads 8
+
+# Tree cells and the input pin that carries the clock
+set tree_kinds {
+  sg13g2_buf_*     buffer    A
+  sg13g2_dlygate*  buffer    A
+  sg13g2_inv_*     inverter  A
+  sg13g2_slgcp_*   gate      CLK
+  sg13g2_lgcp_*    gate      CLK
+  sg13g2_mux2_*    mux       {A0 A1}
+}
+
+if {![info exists ::env(TREE_DEF)] || ![file readable $::env(TREE_DEF)]} {
+  fail "no readable layout in TREE_DEF"
+}
+if {![info exists ::env(TREE_REPORT)] || $::env(TREE_REPORT) eq ""} {
+  fail "no report file in TREE_REPORT"
+}
+
+set power_dir ""
+if {[info exists ::env(TREE_POWER)] && $::env(TREE_POWER) ne ""} {
+  set power_dir $::env(TREE_POWER)
+  foreach load $loads {
+    if {![file readable $power_dir/$load.instances.txt]} {
+      fail "no readable $power_dir/$load.instances.txt, which power-report writes"
+    }
+  }
+}
+
+# ---- Views, slow corner ----------------------------------------------------
+
+define_corners slow
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+foreach macro $macros {
+  read_liberty -corner slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_io.lef
+read_lef $platform/lef/bondpad_70x70.lef
+foreach macro $macros {
+  read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+
+if {[catch {read_def $::env(TREE_DEF)} message]} {
+  fail "cannot read $::env(TREE_DEF): $message"
+}
+set block [ord::get_db_block]
+if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
+  fail "no design in $::env(TREE_DEF)"
+}
+
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+
+# ---- Layout state ----------------------------------------------------------
+
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
+# ---- Walk of each tree -----------------------------------------------------
+
+foreach pin [all_registers -clock_pins] {
+  set register_pin([get_full_name $pin]) 1
+}
+
+proc tree_kind {master pin} {
+  foreach {pattern kind inputs} $::tree_kinds {
+    if {[string match $pattern $master]} {
+      return [expr {$pin in $inputs ? $kind : ""}]
+    }
+  }
+  return ""
+}
+
+# The walk starts behind the input pad, which is not counted as a level. A
+# cell's level is the number of tree cells above it, and a net's level is
+# that of the cells it feeds.
+set clocks [lsort [lmap clock [all_clocks] {get_full_name $clock}]]
+foreach clock $clocks {
+  if {![info exists skew_bound($clock)]} {
+    fail "no skew bound for clock $clock"
+  }
+  set source [get_property [get_clocks $clock] sources]
+  if {[llength $source] != 1 || [get_ports -quiet [get_full_name $source]] eq ""} {
+    fail "clock $clock has no single port as its source"
+  }
+  set bterm [$block findBTerm [get_full_name $source]]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    fail "no net on the $clock port"
+  }
+
+  set roots {}
+  set pads($clock) {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    set pad [$iterm getInst]
+    if {![[$pad getMaster] isPad]} {
+      continue
+    }
+    foreach term [$pad getITerms] {
+      if {[$term getIoType] eq "OUTPUT" && [$term getSigType] eq "SIGNAL" && [$term getNet] ne "NULL"} {
+        set pad_pin [get_pins [$pad getName]/[[$term getMTerm] getName]]
+        lappend roots [get_nets -of_objects $pad_pin]
+        lappend pad_pins($clock) $pad_pin
+        lappend pads($clock) [$pad getName]
+      }
+    }
+  }
+  if {[llength $roots] == 0} {
+    lappend roots [get_nets [get_full_name $source]]
+  }
+
+  set tree($clock) {}
+  set nets($clock) {}
+  set sinks($clock) {}
+  set others($clock) {}
+  set reached($clock) 0
+  set queue [lmap root $roots {list $root 0 "" 0}]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue entry]
+    lassign $entry net level gate inverted
+    set net_name [get_full_name $net]
+    if {[info exists net_level($net_name)]} {
+      fail "clock net $net_name is reached twice"
+    }
+    set net_level($net_name) $level
+    set fanout [llength [get_ports -quiet -of_objects $net]]
+    set leaf 0
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] eq "output"} {
+        continue
+      }
+      incr fanout
+      set name [get_full_name $pin]
+      set cell [get_cells -of_objects $pin]
+      set cell_name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+
+      # The timer lists only A_CLK of a macro among the register clock pins,
+      # but A_BIST_CLK hangs on the same leaf net, so every macro pin on the
+      # tree is taken as a sink
+      set macro [[[sta::sta_to_db_inst $cell] getMaster] isBlock]
+      if {[info exists register_pin($name)] || $macro} {
+        set leaf 1
+        lappend sinks($clock) [list $pin $level $gate $inverted [expr {$macro ? "macro" : "flop"}]]
+        if {[info exists register_pin($name)]} {
+          incr reached($clock)
+        }
+        continue
+      }
+
+      set kind [tree_kind $master [get_property $pin lib_pin_name]]
+      if {$kind eq ""} {
+        lappend others($clock) "$name ($master)"
+        continue
+      }
+      if {$kind eq "gate"} {
+        set kind [expr {[string match u_core.u_cg_* $cell_name] ? "unit" : "inferred"}]
+      }
+      lappend tree($clock) [list $cell_name $master $kind $level]
+      set below $gate
+      if {$kind eq "unit"} {
+        set below [regsub {\.[^.]*$} $cell_name ""]
+        set unit_pin($below) $pin
+        set unit_level($below) $level
+        set unit_clock($below) $clock
+        set unit_inverted($below) $inverted
+      }
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      if {[llength $output] != 1} {
+        fail "tree cell $cell_name has [llength $output] outputs"
+      }
+      set next [get_nets -quiet -of_objects $output]
+      if {$next ne ""} {
+        lappend queue [list $next [expr {$level + 1}] $below [expr {$inverted ^ ($kind eq "inverter")}]]
+      }
+    }
+    lappend nets($clock) [list $net $net_name $level $fanout $leaf]
+  }
+  if {$reached($clock) == 0} {
+    fail "clock $clock reaches no register"
+  }
+}
+
+# ---- Wire length -----------------------------------------------------------
+
+proc half_perimeter {net} {
+  set xs {}
+  set ys {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Lengths are read before extraction, which reorders the wires
+set microns [expr {double([[[$block getDb] getTech] getDbUnitsPerMicron])}]
+foreach clock $clocks {
+  foreach entry $nets($clock) {
+    lassign $entry net name
+    set db_net [sta::sta_to_db_net $net]
+    if {$routed} {
+      if {[$db_net getWire] eq "NULL"} {
+        fail "clock net $name has no route"
+      }
+      utl::redirectStringBegin
+      report_wire_length -net $name -detailed_route
+      set text [utl::redirectStringEnd]
+      if {![regexp {wire length: ([0-9.]+) *um} $text -> length]} {
+        fail "no routed length of $name: [string trim $text]"
+      }
+    } else {
+      set length [expr {[half_perimeter $db_net] / $microns}]
+    }
+    set wire_length($name) $length
+  }
+}
+
+# ---- Parasitics ------------------------------------------------------------
+
+# Placement estimates skip the nets of ideal clocks, so the clocks are
+# propagated first. extract_parasitics alone leaves the timer without wire
+# parasitics, so the extracted set is written out and read back as SPEF.
+set_propagated_clock [all_clocks]
+if {[info exists ::env(TREE_SPEF)] && $::env(TREE_SPEF) ne ""} {
+  read_spef $::env(TREE_SPEF)
+  set parasitics "from $::env(TREE_SPEF)"
+} elseif {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set extracted [file rootname $::env(TREE_REPORT)].spef
+  write_spef $extracted
+  read_spef $extracted
+  file delete $extracted
+  set parasitics "extracted"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+
+sta::with_output_to_variable annotation {report_parasitic_annotation}
+if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]} {
+  fail "no count of unannotated drivers in: [string trim $annotation]"
+}
+append parasitics " ($unannotated drivers of the design unannotated)"
+
+set scene [sta::cmd_scene]
+set bare {}
+foreach clock $clocks {
+  foreach entry $nets($clock) {
+    lassign $entry net name level fanout
+    set wire_cap($name) [expr {[$net wire_capacitance $scene max] * 1e12}]
+    set total_cap($name) [expr {[$net capacitance $scene max] * 1e12}]
+    if {$wire_cap($name) <= 0.0 && $fanout > 0} {
+      lappend bare $name
+    }
+  }
+}
+if {[llength $bare] > 0} {
+  fail "[llength $bare] clock nets have no wire parasitics, [lindex $bare 0] the first"
+}
+
+# Every register that the timer clocks must have been reached through the
+# tree cells, else the walk missed a kind of cell
+foreach clock $clocks {
+  set timed($clock) 0
+}
+foreach pin [all_registers -clock_pins] {
+  foreach arriving [get_property $pin clocks] {
+    incr timed([get_full_name $arriving])
+  }
+}
+foreach clock $clocks {
+  if {$timed($clock) != $reached($clock)} {
+    fail "$clock clocks $timed($clock) register pins but the walk of its tree reached $reached($clock)"
+  }
+}
+
+# ---- Insertion delay -------------------------------------------------------
+
+# The late arrival of the edge that rises at the pin, less the time of the
+# source edge, derates included. Pins behind an odd number of inverters take
+# the falling source edge.
+proc insertion {pin inverted period} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    fail "no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {$arrival - ($inverted ? $period / 2.0 : 0.0)}]
+}
+
+foreach clock $clocks {
+  set period [get_property [get_clocks $clock] period]
+  foreach sink $sinks($clock) {
+    lassign $sink pin level gate inverted kind
+    set edge [expr {$inverted ? "fall" : "rise"}]
+    set delay [insertion $pin $inverted $period]
+    lappend delays($clock,$kind,$edge) $delay
+    lappend delays($clock,register,$edge) $delay
+    if {$gate ne "" && $kind eq "flop"} {
+      lappend behind($gate,$edge) $delay
+    }
+  }
+  if {[info exists pad_pins($clock)]} {
+    foreach pin $pad_pins($clock) {
+      lappend delays($clock,pad,rise) [insertion $pin 0 $period]
+      set fall [get_property $pin arrival_max_fall]
+      if {[string is double -strict $fall] && abs($fall) < 1e6} {
+        lappend delays($clock,pad,fall) [expr {$fall - $period / 2.0}]
+      }
+    }
+  }
+  foreach unit [array names unit_clock] {
+    if {$unit_clock($unit) eq $clock} {
+      set unit_delay($unit) [insertion $unit_pin($unit) $unit_inverted($unit) $period]
+      lappend delays($clock,gate,[expr {$unit_inverted($unit) ? "fall" : "rise"}]) $unit_delay($unit)
+    }
+  }
+}
+
+proc spread {key} {
+  if {![info exists ::delays($key)] && ![info exists ::behind($key)]} {
+    return [list 0 - - -]
+  }
+  set values [expr {[info exists ::delays($key)] ? $::delays($key) : $::behind($key)}]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  return [list [llength $values] [format %.3f $low] [format %.3f $high] [format %.3f [expr {$high - $low}]]]
+}
+
+# ---- Clock power -----------------------------------------------------------
+
+# The power files escape the brackets in names, so backslashes are dropped
+# on both sides
+if {$power_dir ne ""} {
+  foreach clock $clocks {
+    foreach cell $tree($clock) {
+      set tree_cell([string map {\\ ""} [lindex $cell 0]]) 1
+    }
+  }
+  set number {[-+]?[0-9.]+(?:e[-+]?[0-9]+)?}
+  foreach load $loads {
+    set found 0
+    set handle [open $power_dir/$load.instances.txt]
+    while {[gets $handle line] >= 0} {
+      if {![regexp "^\\s*($number)\\s+($number)\\s+$number\\s+$number\\s+(\\S+)\\s*$" $line -> internal switching name]} {
+        continue
+      }
+      set name [string map {\\ ""} $name]
+      if {[info exists tree_cell($name)]} {
+        set cell_power($load,$name) [expr {($internal + $switching) * 1e3}]
+        incr found
+      }
+    }
+    close $handle
+    if {$found != [array size tree_cell]} {
+      fail "$power_dir/$load.instances.txt lacks [expr {[array size tree_cell] - $found}] of the\
+        [array size tree_cell] clock tree cells, so it is not of this layout"
+    }
+  }
+}
+
+# ---- Report ----------------------------------------------------------------
+
+proc add {table key value} {
+  upvar 1 $table sums
+  if {![info exists sums($key)]} {
+    set sums($key) 0
+  }
+  set sums($key) [expr {$sums($key) + $value}]
+}
+
+set report [open $::env(TREE_REPORT) w]
+proc emit {handle line} {
+  puts $handle $line
+  puts $line
+}
+
+emit $report "Clock trees of gusty_tof, func mode, slow corner"
+emit $report ""
+emit $report "layout        $::env(TREE_DEF) ([expr {$routed ? "routed" : "placed"}])"
+emit $report "parasitics    $parasitics"
+emit $report "wire length   [expr {$routed ? "routed, from the database" : "half-perimeter of the pins of each net"}]"
+emit $report "power         [expr {$power_dir eq "" ? "not given" : "from $power_dir"}]"
+emit $report "level         tree cells between the clock's input pad and the cell or pin"
+emit $report "insertion     late arrival at the pin less the time of the source edge, derates included"
+emit $report "skew          over the register and macro clock pins that one source edge clocks"
+if {!$routed} {
+  emit $report ""
+  emit $report "ESTIMATE: the layout is not routed, and a clock without a tree is timed over its bare net."
+}
+
+set verdicts {}
+foreach clock $clocks {
+  set period [get_property [get_clocks $clock] period]
+  set title "$clock, period [format %g $period] ns"
+  emit $report ""
+  emit $report "---- $title [string repeat - [expr {74 - [string length $title]}]]"
+  emit $report ""
+  if {[llength $pads($clock)] > 0} {
+    emit $report "The tree of $clock starts at the input pad [join $pads($clock) ", "], which is not counted as a level."
+  } else {
+    emit $report "The tree of $clock starts at its port, with no input pad."
+  }
+
+  # Cells by master and level
+  array unset cells
+  set depth 0
+  set rows {}
+  foreach entry $tree($clock) {
+    lassign $entry name master kind level
+    set row [expr {$kind in {unit inferred} ? "$master ($kind)" : $master}]
+    if {$row ni $rows} {
+      lappend rows $row
+    }
+    foreach key [list $row total $kind] {
+      incr cells($key,$level)
+      incr cells($key,all)
+    }
+    set depth [expr {max($depth, $level)}]
+  }
+  foreach entry $sinks($clock) {
+    lassign $entry pin level gate inverted kind
+    incr cells($kind,$level)
+    incr cells($kind,all)
+    set depth [expr {max($depth, $level)}]
+  }
+  set header [format "%-26s" "master, level"]
+  for {set level 0} {$level <= $depth} {incr level} {
+    append header [format " %4d" $level]
+  }
+  emit $report ""
+  emit $report "Tree cells by master and level, with the clock pins of flops and macros by the level of the net feeding them."
+  emit $report ""
+  emit $report [format "%s %6s" $header all]
+  set table {}
+  foreach row [lsort $rows] {
+    lappend table $row $row
+  }
+  lappend table total total "" "" flop "flop clock pins" macro "macro clock pins"
+  foreach {row label} $table {
+    if {$row eq ""} {
+      emit $report ""
+      continue
+    }
+    set line [format "%-26s" $label]
+    for {set level 0} {$level <= $depth} {incr level} {
+      append line [format " %4s" [expr {[info exists cells($row,$level)] ? $cells($row,$level) : ""}]]
+    }
+    emit $report [format "%s %6d" $line [expr {[info exists cells($row,all)] ? $cells($row,all) : 0}]]
+  }
+  foreach kind {unit inferred} {
+    set levels {}
+    for {set level 0} {$level <= $depth} {incr level} {
+      if {[info exists cells($kind,$level)]} {
+        lappend levels $level
+      }
+    }
+    set count [expr {[info exists cells($kind,all)] ? $cells($kind,all) : 0}]
+    emit $report [format "%-26s %s" "$kind clock gates" [expr {$count == 0 ? "none" :
+      "$count at level [join $levels ", "]"}]]
+  }
+
+  # Leaf nets and fanout
+  set leaf_loads {}
+  set crowded {}
+  foreach entry $nets($clock) {
+    lassign $entry net name level fanout leaf
+    if {$leaf} {
+      lappend leaf_loads $fanout
+    }
+    if {$fanout > $max_loads} {
+      lappend crowded [list $name $level $fanout]
+    }
+  }
+  set crowded [lsort -integer -decreasing -index 2 $crowded]
+  emit $report ""
+  emit $report "Leaf nets feed the clock pins of flops or macros. The kit allows $max_loads loads on a clock net."
+  emit $report ""
+  emit $report [format "%-10s %10s %8s %8s %8s %10s %10s" clock "leaf nets" "min" "mean" "max" "all nets" "over $max_loads"]
+  emit $report [format "%-10s %10d %8d %8.2f %8d %10d %10d" $clock [llength $leaf_loads] \
+    [tcl::mathfunc::min {*}$leaf_loads] [expr {double([tcl::mathop::+ {*}$leaf_loads]) / [llength $leaf_loads]}] \
+    [tcl::mathfunc::max {*}$leaf_loads] [llength $nets($clock)] [llength $crowded]]
+  if {[llength $crowded] > 0} {
+    emit $report ""
+    emit $report "Clock nets over the limit."
+    emit $report ""
+    emit $report [format "%-48s %6s %6s" net level loads]
+    foreach entry $crowded {
+      emit $report [format "%-48s %6d %6d" {*}$entry]
+    }
+  }
+  if {[llength $others($clock)] > 0} {
+    emit $report ""
+    emit $report "Loads of the tree that are neither tree cells nor clock pins of flops or macros."
+    emit $report ""
+    foreach name $others($clock) {
+      emit $report "  $name"
+    }
+  }
+
+  # Insertion delay and skew
+  emit $report ""
+  emit $report "Insertion delay and skew at the slow corner, by the source edge that clocks the pins, with the\
+    arrival at the input pad's output for reference."
+  emit $report ""
+  emit $report [format "%-26s %5s %6s %8s %8s %8s" pins edge count "min ns" "max ns" "skew ns"]
+  set edges [expr {[info exists delays($clock,register,fall)] ? {rise fall} : {rise}}]
+  foreach {kind label} {pad "input pad output" flop "flop clock pins" macro "macro clock pins"
+                        register "flops and macros" gate "unit gate CLK pins"} {
+    foreach edge $edges {
+      if {$edge eq "rise" || [info exists delays($clock,$kind,$edge)]} {
+        emit $report [format "%-26s %5s %6s %8s %8s %8s" $label $edge {*}[spread $clock,$kind,$edge]]
+      }
+    }
+  }
+
+  set units {}
+  foreach unit [lsort [array names unit_clock]] {
+    if {$unit_clock($unit) eq $clock} {
+      lappend units $unit
+    }
+  }
+  if {[llength $units] > 0} {
+    emit $report ""
+    emit $report "Unit clock gates, with the insertion delay at the CLK pin and to the flops behind each gate."
+    emit $report ""
+    emit $report [format "%-24s %6s %8s %5s %6s %8s %8s %8s" gate level "CLK ns" edge flops "min ns" "max ns" "skew ns"]
+    foreach unit $units {
+      foreach edge {rise fall} {
+        if {$edge eq "rise" || [info exists behind($unit,$edge)]} {
+          emit $report [format "%-24s %6d %8.3f %5s %6s %8s %8s %8s" $unit $unit_level($unit) $unit_delay($unit) \
+            $edge {*}[spread $unit,$edge]]
+        }
+      }
+    }
+  }
+
+  # Wire length and capacitance by level
+  array unset wiring
+  foreach entry $nets($clock) {
+    lassign $entry net name level
+    foreach key [list $level all] {
+      add wiring $key,nets 1
+      add wiring $key,length $wire_length($name)
+      add wiring $key,wire $wire_cap($name)
+      add wiring $key,total $total_cap($name)
+    }
+  }
+  emit $report ""
+  emit $report "Clock wire length ([expr {$routed ? "routed" : "half-perimeter"}]) and net capacitance\
+    (wire and pins), by level of the net."
+  emit $report ""
+  emit $report [format "%-8s %6s %10s %9s %9s" level nets "wire um" "wire pF" "total pF"]
+  for {set level 0} {$level <= $depth} {incr level} {
+    if {[info exists wiring($level,nets)]} {
+      emit $report [format "%-8d %6d %10.1f %9.3f %9.3f" $level $wiring($level,nets) $wiring($level,length) \
+        $wiring($level,wire) $wiring($level,total)]
+    }
+  }
+  emit $report [format "%-8s %6d %10.1f %9.3f %9.3f" all $wiring(all,nets) $wiring(all,length) \
+    $wiring(all,wire) $wiring(all,total)]
+
+  # Power by level and master
+  if {$power_dir ne ""} {
+    array unset power
+    set masters {}
+    foreach entry $tree($clock) {
+      lassign $entry name master kind level
+      set name [string map {\\ ""} $name]
+      if {$master ni $masters} {
+        lappend masters $master
+      }
+      foreach load $loads {
+        foreach key [list $level $master all] {
+          add power $key,$load $cell_power($load,$name)
+        }
+      }
+    }
+    emit $report ""
+    emit $report "Internal and switching power of the tree cells by level, per load."
+    emit $report ""
+    emit $report [format "%-16s %10s %10s %10s" level "full mW" "partial mW" "idle mW"]
+    for {set level 0} {$level <= $depth} {incr level} {
+      if {[info exists power($level,full)]} {
+        emit $report [format "%-16d %10.4f %10.4f %10.4f" $level {*}[lmap load $loads {set power($level,$load)}]]
+      }
+    }
+    emit $report [format "%-16s %10.4f %10.4f %10.4f" all {*}[lmap load $loads {set power(all,$load)}]]
+    emit $report ""
+    emit $report "The same power by master."
+    emit $report ""
+    emit $report [format "%-16s %10s %10s %10s" master "full mW" "partial mW" "idle mW"]
+    foreach master [lsort $masters] {
+      emit $report [format "%-16s %10.4f %10.4f %10.4f" $master {*}[lmap load $loads {set power($master,$load)}]]
+    }
+  }
+
+  # Checks of the clock
+  if {[llength $crowded] > 0} {
+    incr failed
+    lappend verdicts [format "FAIL  clock_tree  %s has more than %d loads on %d clock nets, %s the worst with %d" \
+      $clock $max_loads [llength $crowded] [lindex $crowded 0 0] [lindex $crowded 0 2]]
+  }
+  set skew 0.0
+  foreach edge {rise fall} {
+    set worst [lindex [spread $clock,register,$edge] 3]
+    if {$worst ne "-" && $worst > $skew} {
+      set skew $worst
+      set skew_edge $edge
+    }
+  }
+  if {$skew > $skew_bound($clock)} {
+    incr failed
+    lappend verdicts [format "FAIL  clock_tree  %s skew %.3f ns at the %s edge is above %.2f ns" \
+      $clock $skew $skew_edge $skew_bound($clock)]
+  } else {
+    lappend verdicts [format "PASS  %-8s skew %.3f ns, at most %.2f ns" $clock $skew $skew_bound($clock)]
+  }
+}
+
+emit $report ""
+foreach line $verdicts {
+  emit $report $line
+}
+if {$failed == 0} {
+  emit $report "PASS  clock_tree  [llength $clocks] clocks within their skew bounds and $max_loads loads a net"
+}
+close $report
+exit [expr {$failed > 0 ? 1 : 0}]
