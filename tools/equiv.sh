@@ -52,7 +52,7 @@ SYNTH_DIR=$work/synth SYNTH_THREADS=$threads DATA_WIDTH=$DATA_WIDTH \
   SYNTH_SOURCES="$EQUIV_SOURCES" SYNTH_SDC=$EQUIV_SDC EQUIV_STAGES=$work/in/stages \
   gatesyn tools/equiv_synth.tcl > "$work/synth.log" 2>&1 \
   || { tail -n 20 "$work/synth.log"; exit 2; }
-if ! cmp -s "$work/synth/gusty_tof.v" "$EQUIV_SYNTH_NETLIST"; then
+if ! cmp -s "$work/synth/gusty_tof.synth.v" "$EQUIV_SYNTH_NETLIST"; then
   echo "equivalence: the stages come from another netlist than $EQUIV_SYNTH_NETLIST" >&2
   exit 2
 fi
@@ -86,6 +86,12 @@ if grep -q -E '^ *sg13g2_sdf' "$work/in/net.v"; then
   constants="scan_en: 0, test_mode: 0"
 fi
 
+# The hints name the keys that the job needs for the inferred clock gates
+needs=$(sed -n 's/^# the job needs \(.*\)$/\1/p' "$work/in/stages/hints.lec")
+if ! grep -q '^# generated-by' "$work/in/stages/hints.lec"; then
+  echo "equivalence: no hints at $work/in/stages/hints.lec" >&2
+  exit 2
+fi
 quoted=$(printf "'%s', " "${job_libraries[@]}")
 
 cat > "$work/job.yaml" <<EOF
@@ -102,6 +108,7 @@ clock: ['clk', 'hclk', 'smp_clk', 'scan_clk']
 control_rule: off
 constants: {$constants}
 hints: ['in/stages']
+${needs}
 threads: $threads
 budget_wall_s: $budget
 report_json: report.json

@@ -29,8 +29,9 @@ foreach macro $macros {
   read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
 
-# Pad cells would otherwise serve as buffers, and clock gates come from the RTL alone
-set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# Pad cells would otherwise serve as buffers. The gate without a test enable
+# stays barred, so that scan can open every inferred gate.
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 # ----------------------------------------------------------------------------
@@ -53,8 +54,39 @@ set_layout_estimate -no_port_buffers
 # Design and constraints
 # ----------------------------------------------------------------------------
 
-read_rtl -top gusty_tof -parameter DATA_WIDTH=$::env(DATA_WIDTH) {*}$::env(SYNTH_SOURCES)
+# The test clock muxes are read in their synthesis view, since gatesyn gates
+# nothing behind a clock that passes a cell; the Makefile puts them back
+set sources {}
+foreach source $::env(SYNTH_SOURCES) {
+  lappend sources [expr {[file tail $source] eq "clock_mux.sv" ? "tools/clock_mux_synth.sv" : $source}]
+}
+read_rtl -top gusty_tof -parameter DATA_WIDTH=$::env(DATA_WIDTH) {*}$sources
 read_sdc $::env(SYNTH_SDC)
+
+# ----------------------------------------------------------------------------
+# Register-level clock gates
+# ----------------------------------------------------------------------------
+
+# Banks of four flops or more get a gate of the latch cell with test enable
+# (doc/spec.rst section 5.4). Registers with an asynchronous reset whose
+# enable is not shown high in reset keep their multiplexer.
+set except {}
+set except_file $::env(SYNTH_GATE_EXCEPT)
+if {$except_file ne ""} {
+  set channel [open $except_file]
+  foreach line [split [read $channel] \n] {
+    set line [string trim [lindex [split $line #] 0]]
+    if {$line ne ""} {
+      lappend except $line
+    }
+  }
+  close $channel
+}
+set gating [list -cells sg13g2_slgcp_1 -min_bits $::env(SYNTH_GATE_MIN_BITS)]
+if {[llength $except] > 0} {
+  lappend gating -except $except
+}
+set_clock_gating {*}$gating
 
 synthesize
 
@@ -62,7 +94,7 @@ synthesize
 # Netlist and reports
 # ----------------------------------------------------------------------------
 
-write_netlist -flat -paths $out/gusty_tof.v
+write_netlist -flat -paths $out/gusty_tof.synth.v
 report_results > $out/results.txt
 report_estimate > $out/estimate.txt
 report_cell_usage -flat > $out/cells.txt
@@ -101,16 +133,26 @@ foreach cell $cells {
   }
 }
 
-# A register counts as gated when a clock gate cell lies in the fan-in of its clock pin
-set gated 0
+# A register counts as gated when a unit gate lies on its clock path, through
+# any inferred gate below it. Flops behind inferred gates are counted apart.
+set gated    0
+set inferred 0
 foreach register $registers {
   set clock_pins [get_pins -of_objects $register -filter "is_register_clock == 1"]
+  set unit  0
+  set below 0
   foreach cell [get_fanin -to $clock_pins -only_cells] {
-    if {[get_property $cell ref_name] eq "sg13g2_slgcp_1"} {
-      incr gated
-      break
+    if {[get_property $cell ref_name] ne "sg13g2_slgcp_1"} {
+      continue
+    }
+    if {[regexp {^u_core[./]u_cg_[a-z_]+[./]u_cell$} [get_full_name $cell]]} {
+      set unit 1
+    } else {
+      set below 1
     }
   }
+  incr gated    $unit
+  incr inferred $below
 }
 
 set standard [expr {[llength $cells] - $counts(pads) - $counts(macros)}]
@@ -129,4 +171,5 @@ puts $summary [format "%-32s %12.0f" "macro area um2" $area(macros)]
 puts $summary [format "%-32s %12d" "flops" $flops]
 puts $summary [format "%-32s %12d" "gated flops" $gated]
 puts $summary [format "%-32s %12.1f" "gated share %" $share]
+puts $summary [format "%-32s %12d" "flops behind inferred gates" $inferred]
 close $summary
