@@ -52,12 +52,32 @@ endef
 
 synth: $(SYNTH_DIR)/gusty_tof.v
 
-$(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl design.json FORCE
-	$(call stamp,DATA_WIDTH=$(DATA_WIDTH))
+# Register-level clock gates: the smallest bank, and the registers whose
+# enable is not shown high during their reset (scripts/gate_reset.py)
+GATE_MIN_BITS := 4
+GATE_EXCEPT   := constraints/gating_except.txt
+SYNTH_VIEWS   := tools/clock_mux_synth.sv
+SYNTH_SDC     := constraints/synth.sdc
+GATE_ENV       = SYNTH_GATE_MIN_BITS=$(GATE_MIN_BITS) SYNTH_GATE_EXCEPT=$(GATE_EXCEPT)
+GATE_RESET_LIBS = $(foreach lib,$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                    $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                    $(foreach size,512x32 512x64 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_typ_1p20V_25C.lib),\
+                    --liberty $(lib))
+SYNTH_ENV      = SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) DATA_WIDTH=$(DATA_WIDTH) \
+                 SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) $(GATE_ENV)
 
+$(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(SDC_FILES) $(GATE_EXCEPT) $(SYNTH_VIEWS) tools/synth.tcl \
+                            scripts/clock_mux_insert.py design.json FORCE
+	$(call stamp,DATA_WIDTH=$(DATA_WIDTH) GATE_MIN_BITS=$(GATE_MIN_BITS))
+
+# The test clock muxes go back in after synthesis, and every inferred gate
+# must be open while its registers are in reset
 $(SYNTH_DIR)/gusty_tof.v: $(SYNTH_DIR)/inputs.sha256
-	$(call run,SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) DATA_WIDTH=$(DATA_WIDTH) \
-	  SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) $(SYNTHESIS),synthesis,$(SYNTH_DIR)/synth.log)
+	$(call run,$(SYNTH_ENV) $(SYNTHESIS),synthesis,$(SYNTH_DIR)/synth.log)
+	python3 scripts/clock_mux_insert.py $(SYNTH_DIR)/gusty_tof.synth.v $(SYNTH_DIR)/gusty_tof.v.new
+	python3 scripts/gate_reset.py --netlist $(SYNTH_DIR)/gusty_tof.v.new $(GATE_RESET_LIBS) \
+	  --report $(SYNTH_DIR)/gate_reset.txt --except $(SYNTH_DIR)/gating_except.txt --check
+	mv $(SYNTH_DIR)/gusty_tof.v.new $@
 	@cat $(SYNTH_DIR)/summary.txt
 
 # ----------------------------------------------------------------------------
@@ -440,8 +460,8 @@ ci-flow:
 	  PLACED_NETLIST=$(CI_LAYOUT).v $(LAYOUT) scripts/check_placed.tcl 2>&1 | grep -E "^(PASS|FAIL)|passed"
 
 ci-equivalence:
-	EQUIV_DIR=$(CI_BUILD)/equiv EQUIV_NETLIST=$(CI_LAYOUT).v EQUIV_SYNTH_NETLIST=$(CI_BUILD)/synth/gusty_tof.v \
-	  EQUIV_SOURCES="$(RTL_FILES)" EQUIV_SDC=$(FLOW_SDC) DATA_WIDTH=$(DATA_WIDTH) EQUIV_THREADS=$(CI_THREADS) \
+	EQUIV_DIR=$(CI_BUILD)/equiv EQUIV_NETLIST=$(CI_LAYOUT).v EQUIV_SYNTH_NETLIST=$(CI_BUILD)/synth/gusty_tof.synth.v \
+	  EQUIV_SOURCES="$(RTL_FILES)" EQUIV_SDC=$(SYNTH_SDC) DATA_WIDTH=$(DATA_WIDTH) EQUIV_THREADS=$(CI_THREADS) $(GATE_ENV) \
 	  $(EQUIVALENCE)
 
 ci-early:

@@ -20,11 +20,37 @@ set block [ord::get_db_block]
 # environment.
 set tool_args [expr {[info exists ::env(CTS_EXTRA_ARGS)] ? $::env(CTS_EXTRA_ARGS) : ""}]
 
+# The plan of doc/spec.rst section 5.4. Leaves drive clusters of at most
+# eight sinks, a load that the drive-2 buffer takes within 0.2 ns of slew at
+# the slow corner, so the larger buffers stay in the trunk. A bound on the
+# cluster's span only added leaves (run 028), so clusters fill by count.
 clock_tree_synthesis \
-  -root_buf             sg13g2_buf_16 \
-  -buf_list             {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_size 8 \
+  -root_buf               sg13g2_buf_16 \
+  -buf_list               {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_buffer sg13g2_buf_2 \
+  -sink_clustering_size   8 \
   {*}$tool_args
+
+# A gate that synthesis inferred drives a bank of four or five flops, a load
+# that the gate takes within the slew of a leaf buffer. The tree builder puts
+# a buffer behind each such gate, which costs power in every cycle the gate is
+# open, so those buffers go and each bank hangs on its gate alone.
+set bank_buffers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match u_core.u_cg_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+      lappend bank_buffers [$load getName]
+    }
+  }
+}
+puts "clock tree: [llength $bank_buffers] buffers behind inferred gates removed"
+if {[llength $bank_buffers] > 0} {
+  remove_buffers {*}$bank_buffers
+}
 
 # ----------------------------------------------------------------------------
 # Timing on propagated clocks

@@ -62,6 +62,42 @@ foreach inst $flops {
   incr swapped($master)
 }
 
+# ---- Inferred clock gates --------------------------------------------------
+
+# Synthesis ties the test enable of the gates that it infers low. Each is
+# moved to scan_en, so that shift reaches every flop behind them, and the
+# tie cells and buffers left without a load go. The unit gates keep test_mode.
+set inferred 0
+set freed    0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match u_core.u_cg_* [$inst getName]]} {
+    continue
+  }
+  set enable [$inst findITerm SCE]
+  set old    [$enable getNet]
+  $enable disconnect
+  $enable connect $scan_en_net
+  incr inferred
+
+  while {$old ne "NULL" && [llength [$old getITerms]] == 1} {
+    set driver [lindex [$old getITerms] 0]
+    set cell   [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {$master eq "sg13g2_tielo"} {
+      set next NULL
+    } elseif {[string match sg13g2_buf_* $master]} {
+      set next [[$cell findITerm A] getNet]
+    } else {
+      break
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $old
+    incr freed
+    set old $next
+  }
+}
+puts [format "scan swap: %d inferred clock gates on scan_en net, %d tie cells and buffers removed" $inferred $freed]
+
 foreach master [lsort [array names swapped]] {
   puts [format "scan swap: %5d %s -> %s" $swapped($master) $master $scan_twin($master)]
 }

@@ -232,6 +232,7 @@ def check_scan_enable(netlist, problems):
     net = netlist.net("u_pad_scan_en", "p2c")
     frontier = [(net, False, 0)]
     reached = 0
+    gates = 0
     buffers = 0
     depth = 0
     widest = 0
@@ -248,6 +249,11 @@ def check_scan_enable(netlist, problems):
                 if inverted:
                     problems.append(f"scan_en reaches {name} inverted")
                 reached += 1
+            elif master == "sg13g2_slgcp_1" and pin == "SCE" and not name.startswith("u_core.u_cg_"):
+                # Gates that synthesis inferred open on scan_en during shift
+                if inverted:
+                    problems.append(f"scan_en reaches the clock gate {name} inverted")
+                gates += 1
             elif master == "sg13g2_antennanp":
                 # Antenna repair may hang a diode on a long branch
                 continue
@@ -260,6 +266,10 @@ def check_scan_enable(netlist, problems):
     flops = sum(1 for master, _ in netlist.instances.values() if master.startswith("sg13g2_sdf"))
     if reached != flops:
         problems.append(f"scan_en reaches {reached} of {flops} scan enables")
+    inferred = sum(1 for name, (master, _) in netlist.instances.items()
+                   if master == "sg13g2_slgcp_1" and not name.startswith("u_core.u_cg_"))
+    if gates != inferred:
+        problems.append(f"scan_en reaches {gates} of {inferred} inferred clock gates")
     return buffers, depth, widest
 
 
