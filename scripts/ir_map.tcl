@@ -74,6 +74,10 @@ if {[info exists ::env(IR_SPEF)] && $::env(IR_SPEF) ne ""} {
 } elseif {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set extracted $::env(IR_OUT)/extracted.spef
+  write_spef $extracted
+  read_spef $extracted
+  file delete $extracted
   set parasitics extracted
 } else {
   estimate_parasitics -placement

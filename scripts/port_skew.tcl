@@ -65,19 +65,25 @@ foreach net [$block getNets] {
     break
   }
 }
+# Placement estimates skip the nets of ideal clocks, and extract_parasitics
+# alone leaves the timer without wire parasitics, so the clocks are
+# propagated first and the extracted set is read back as SPEF
+set_propagated_clock [all_clocks]
 if {[info exists ::env(SKEW_SPEF)] && $::env(SKEW_SPEF) ne ""} {
   read_spef $::env(SKEW_SPEF)
   set parasitics "from $::env(SKEW_SPEF)"
 } elseif {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set extracted [file rootname $::env(SKEW_REPORT)].spef
+  write_spef $extracted
+  read_spef $extracted
+  file delete $extracted
   set parasitics "extracted, one set for every corner"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
-
-set_propagated_clock [all_clocks]
 
 # ---- Port registers --------------------------------------------------------
 

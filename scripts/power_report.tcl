@@ -64,6 +64,9 @@ if {$::env(POWER_STEP) eq "netlist"} {
 
 # ---- Constraints and parasitics --------------------------------------------
 
+# extract_parasitics alone leaves the timer and the power report without
+# wire parasitics, so the extracted set is read back as SPEF
+
 read_sdc $::env(POWER_SDC)
 source $platform/setRC.tcl
 
@@ -73,6 +76,9 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
 } elseif {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set extracted $::env(POWER_OUT)/extracted.spef
+  write_spef $extracted
+  read_spef $extracted
   puts "parasitics extracted"
 } else {
   estimate_parasitics -placement
