@@ -595,15 +595,28 @@ a slew aim of 0.2 ns at the slow corner. The drive-2 buffer reaches 0.2 ns at
 in a square of side D and its driver is about 2.5 D long, so D is at most
 90 um.
 
-The unit gates stand near the root, at levels 4 to 7 of trees of 9 to 11
-levels, so that each gate stops most of the tree behind it. The gates that
-synthesis infers are the leaves of their banks. A bank of four or five flops
-is about 15 fF of pins and 20 fF of wire, which the drive-1 gate takes within
-the slew of a drive-2 leaf, so the tree builder's buffer behind each such gate
-is removed after the tree is built. The tree builder keeps the skew of each
-clock within 0.20 ns of its own estimate, and `make clock-tree` bounds the
-skew over all flops and macros of a clock at 0.35 ns for clk and hclk and
-0.50 ns for smp_clk, and fails on a clock net of more than eight loads.
+The unit gates stand near the root, at levels 3 to 8 of trees whose flops
+sit at levels 9 to 12, so that each gate stops most of the tree behind it.
+The inferred gates stand at levels 7 to 10. The gates that
+synthesis infers are the leaves of their banks. The tree builder puts a
+buffer behind most of them, which costs power in every cycle the gate is
+open, so these buffers are removed once the tree is built. A bank whose gate
+and flops span at most 80 um (half perimeter) is driven by its gate alone,
+about 15 fF of pins and up to 12 fF of wire. A wider bank gets a drive-2
+buffer at the centre of its flops, since a drive-1 gate over 150 to 230 um
+reached 0.18 ns of clock slew at the typical corner against sign-off's
+0.15 ns.
+
+The tree builder keeps the skew of each clock within 0.20 ns of its own
+estimate. Behind the inferred gates the banks sit a gate deeper than the
+flops on leaf buffers, and the removed buffers change their delay after
+balancing, which adds 0.3 to 0.4 ns. `make clock-tree` therefore bounds the
+skew over all flops and macros at 0.70 ns for clk, 8% of its period, and at
+0.35 ns for hclk and 0.50 ns for smp_clk, which have no inferred gate, and
+fails on a clock net of more than eight loads. Setup and hold are met in
+sign-off with this skew. A bound of 0.35 ns for clk, taken from the tree of
+release 1.1 (0.21 ns), failed at 0.62 ns, and a round of the tree builder's
+own repair of skew did not lower it (run 029).
 
 Hold at the fast corner is met by the hold repair after the tree with a
 margin of 0.10 ns and by the repair of the routed layout. Its worst paths

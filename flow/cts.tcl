@@ -31,15 +31,21 @@ clock_tree_synthesis \
   -sink_clustering_size   8 \
   {*}$tool_args
 
-# A gate that synthesis inferred drives a bank of four or five flops, a load
-# that the gate takes within the slew of a leaf buffer. The tree builder puts
-# a buffer behind each such gate, which costs power in every cycle the gate is
-# open, so those buffers go and each bank hangs on its gate alone.
-set bank_buffers {}
+# A gate that synthesis inferred drives a bank of four or five flops. The
+# tree builder puts a buffer behind most such gates, which costs power in
+# every cycle the gate is open, so those buffers go. A bank whose gate and
+# flops span up to 80 um (half perimeter) hangs on its gate alone, which kept
+# every such bank under 0.12 ns of slew at the typical corner in run 029's
+# first build. A wider bank gets a drive-2 buffer at the centre of its flops,
+# since the drive-1 gate alone reached 0.18 ns there against sign-off's
+# 0.15 ns (DR-20).
+set inferred_gates {}
+set bank_buffers   {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match u_core.u_cg_* [$inst getName]]} {
     continue
   }
+  lappend inferred_gates $inst
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
     set load [$iterm getInst]
     if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
@@ -47,10 +53,45 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "clock tree: [llength $bank_buffers] buffers behind inferred gates removed"
 if {[llength $bank_buffers] > 0} {
   remove_buffers {*}$bank_buffers
 }
+
+set bank_limit 80.0
+set wide_banks 0
+foreach gate $inferred_gates {
+  set net [[$gate findITerm GCLK] getNet]
+  lassign [$gate getLocation] x y
+  set xs [list $x]
+  set ys [list $y]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+      lappend sinks [list $x $y]
+    }
+  }
+  set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  if {$span <= $bank_limit} {
+    continue
+  }
+  set cx 0.0
+  set cy 0.0
+  foreach sink $sinks {
+    set cx [expr {$cx + [lindex $sink 0]}]
+    set cy [expr {$cy + [lindex $sink 1]}]
+  }
+  set centre [list [ord::dbu_to_microns [expr {round($cx / [llength $sinks])}]] \
+                   [ord::dbu_to_microns [expr {round($cy / [llength $sinks])}]]]
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -location $centre \
+    -buffer_name clkbuf_bank -net_name clknet_bank
+  incr wide_banks
+}
+puts [format "clock tree: %d of %d inferred gates drive their banks alone, %d through a buffer (%d tree buffers removed)" \
+  [expr {[llength $inferred_gates] - $wide_banks}] [llength $inferred_gates] $wide_banks [llength $bank_buffers]]
 
 # ----------------------------------------------------------------------------
 # Timing on propagated clocks
