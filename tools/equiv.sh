@@ -5,16 +5,18 @@
 
 set -euo pipefail
 
-for name in EQUIV_DIR EQUIV_NETLIST EQUIV_SYNTH_NETLIST EQUIV_SOURCES EQUIV_SDC DATA_WIDTH; do
+for name in EQUIV_DIR EQUIV_NETLIST EQUIV_SYNTH_NETLIST EQUIV_MUXED_NETLIST EQUIV_SOURCES EQUIV_SDC DATA_WIDTH; do
   if [ -z "${!name:-}" ]; then
     echo "equivalence: $name is not set" >&2
     exit 2
   fi
 done
-if [ ! -s "$EQUIV_NETLIST" ]; then
-  echo "equivalence: no netlist at $EQUIV_NETLIST" >&2
-  exit 2
-fi
+for netlist in "$EQUIV_NETLIST" "$EQUIV_MUXED_NETLIST"; do
+  if [ ! -s "$netlist" ]; then
+    echo "equivalence: no netlist at $netlist" >&2
+    exit 2
+  fi
+done
 
 threads=${EQUIV_THREADS:-4}
 budget=${EQUIV_BUDGET_S:-900}
@@ -23,7 +25,7 @@ budget=${EQUIV_BUDGET_S:-900}
 # folder, so it runs in the real folder with its inputs in in/
 work=$(readlink -f "$EQUIV_DIR")
 rm -rf "$work"
-mkdir -p "$work/in"
+mkdir -p "$work/in" "$work/layout/in"
 
 platform=$FLOW_HOME/platforms/ihp-sg13g2/lib
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -57,11 +59,26 @@ if ! cmp -s "$work/synth/gusty_tof.synth.v" "$EQUIV_SYNTH_NETLIST"; then
   exit 2
 fi
 
+# The synthesis read the test clock muxes in their synthesis view, and its
+# stages lead from that view to the netlist without the muxes. The first
+# proof pairs these two with the stages and hints. The second proves the
+# layout netlist against the synthesized netlist with the kit muxes put back,
+# which has the RTL's structure at the clock roots.
+view_sources=""
+for source in $EQUIV_SOURCES; do
+  if [ "$(basename "$source")" = clock_mux.sv ]; then
+    source=tools/clock_mux_synth.sv
+  fi
+  view_sources="$view_sources $source"
+done
 gatesyn ref --top gusty_tof -G "DATA_WIDTH=$DATA_WIDTH" "${library_options[@]}" \
-  -o "$work/in/ref.v" --findings "$work/findings.txt" $EQUIV_SOURCES > "$work/ref.log" 2>&1 \
+  -o "$work/in/ref.v" --findings "$work/findings.txt" $view_sources > "$work/ref.log" 2>&1 \
   || { tail -n 20 "$work/ref.log"; exit 2; }
 
-cp "$EQUIV_NETLIST" "$work/in/net.v"
+cp "$EQUIV_SYNTH_NETLIST" "$work/in/net.v"
+cp "$EQUIV_MUXED_NETLIST" "$work/layout/in/golden.v"
+cp "$EQUIV_NETLIST" "$work/layout/in/net.v"
+cp "$work/in/ref.v.boxes" "$work/layout/in/ref.v.boxes"
 
 # eqcheck takes a cell marked as a pad for a box and leaves its output free,
 # so a constant on a pin would stop at the pad. The pads are read from a
@@ -82,7 +99,7 @@ fi
 # Stitched chains reach the host output pins only in test mode, where the
 # RTL drives zeros, so test mode is held off once scan flops are in
 constants="scan_en: 0"
-if grep -q -E '^ *sg13g2_sdf' "$work/in/net.v"; then
+if grep -q -E '^ *sg13g2_sdf' "$work/layout/in/net.v"; then
   constants="scan_en: 0, test_mode: 0"
 fi
 
@@ -106,7 +123,7 @@ golden_x: $golden_x
 coarse_cells: true
 clock: ['clk', 'hclk', 'smp_clk', 'scan_clk']
 control_rule: off
-constants: {$constants}
+constants: {scan_en: 0}
 hints: ['in/stages']
 ${needs}
 threads: $threads
@@ -115,13 +132,36 @@ report_json: report.json
 log_file: eqcheck.log
 EOF
 
+cat > "$work/layout/job.yaml" <<EOF
+input_paths:
+  - ['in/golden.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: 'gusty_tof'
+verilog_design2_top: 'gusty_tof'
+liberty_files: [${quoted%, }]
+mode: replace
+clock: ['clk', 'hclk', 'smp_clk', 'scan_clk']
+control_rule: off
+constants: {$constants}
+threads: $threads
+budget_wall_s: $budget
+report_json: report.json
+log_file: eqcheck.log
+EOF
+
 # ----------------------------------------------------------------------------
-# Proof
+# Proofs
 # ----------------------------------------------------------------------------
 
 # Only exit 0 is a proof: 1 is a difference, 2 no answer, 3 to 5 a refusal
-cd "$work"
 status=0
-eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
-grep -h -m 1 -o 'Verdict: .*' eqcheck.out || tail -n 20 eqcheck.out
+for job in "$work" "$work/layout"; do
+  result=0
+  (cd "$job" && eqcheck --config job.yaml > eqcheck.out 2>&1) || result=$?
+  verdict=$(grep -h -m 1 -o 'Verdict: .*' "$job/eqcheck.out" || tail -n 5 "$job/eqcheck.out")
+  echo "equivalence, $(basename "$job"): $verdict"
+  if [ "$result" -ne 0 ]; then
+    status=$result
+  fi
+done
 exit "$status"
