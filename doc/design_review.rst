@@ -139,7 +139,7 @@ review found the cases listed in the next table.
 item   failing case                         severity  fix                             covered by
 =====  ===================================  ========  ==============================  ===============================
 DR-17  the gated-share count stops at the   serious   a flop is gated when a unit     gated-share check of the 1.2
-       first gate on the clock path, so a             gate lies anywhere on its       layout in run 029 (96.5%, 2,080
+       first gate on the clock path, so a             gate lies anywhere on its       layout in run 030 (96.5%, 2,080
        bank behind an inferred gate counts            clock path; inferred gates are  flops behind inferred gates);
        as ungated, and the synthesis count            walked through and counted in   its bad input, an inferred gate
        takes any gate cell, so a pad                  a column of their own;          on hclk without a unit gate,
@@ -148,25 +148,27 @@ DR-17  the gated-share count stops at the   serious   a flop is gated when a uni
 DR-18  test enables of inferred gates       serious   the scan stage ties every       scan-shift simulation of all
        reach neither scan_en nor the                  inferred gate's test enable to  eight chains on the 1.2 layout
        scan-shift trace, so the chains                scan_en, found by cell and      and sign-off's shift timing in
-       break in shift                                 name; the trace counts those    run 029
+       break in shift                                 name; the trace counts those    run 030
                                                       pins and requires all of them
 DR-19  inferred gates shut during reset     serious   scripts/gate_reset.py shows     synthesis fails unless every
        keep flops with an asynchronous                each gate's enable 1 in reset   gate passes (436 of 436 in
        reset at power-up values when                  or its flops without reset; 51  1.2); sign-off's gate-level
        their synchronizer starts low                  registers (541 flops) are left  runs from random starts in run
-                                                      out of inference                029; bad input: an enable that
+                                                      out of inference                030; bad input: an enable that
                                                                                       is a reset flop's Q
 DR-20  a larger cluster or bank breaks the  serious   clusters stay at eight sinks;   make clock-tree and sign-off's
-       fanout limit of 8, and a bare bank             banks are four or five flops,   electrical and clocks checks
-       of eight on 80 um of wire nears the            driven by their gate alone      in run 029
-       drive-1 gate's slew limit                      after the tree; slew checked
-                                                      after the tree
+       fanout limit of 8, and a bare bank             banks are four or five flops;   electrical and clocks checks
+       of eight on 80 um of wire nears the            a bank spanning more than 80    in run 030; the first build
+       drive-1 gate's slew limit                      um keeps a buffer behind its    without the span rule failed
+                                                      gate (71 of 436), the others    clocks at 0.18 ns (run 029)
+                                                      hang on the gate alone
 DR-21  new enables in the RTL add mutants   serious   no RTL change; only enables     sign-off's mutants check of run
-       that the locked bench cannot catch             the RTL has are gated, by       029, against 24 of 30 and 15 of
+       that the locked bench cannot catch             the RTL has are gated, by       030, against 24 of 30 and 15 of
                                                       synthesis                       20
 DR-22  the equivalence run has no hints     minor     the synthesis for equivalence   the equivalence step of make ci
-       for gated registers and most                   writes the hints with its       on the 1.2 netlist
-       likely ends undecided                          stages, and the job names them
+       for gated registers and most                   writes the hints with its       on the 1.2 netlist, in two
+       likely ends undecided                          stages, and the job names them  proofs (tools/README.rst): one
+                                                                                      job stayed open after 2,400 s
 DR-23  the gate cell is barred in           minor     lifted in synthesis alone; the  the first synthesis of 1.2
        synthesis                                      layout's list keeps it          (run 028)
 =====  ===================================  ========  ==============================  ===============================

@@ -622,6 +622,29 @@ Hold at the fast corner is met by the hold repair after the tree with a
 margin of 0.10 ns and by the repair of the routed layout. Its worst paths
 are the SRAM data and address inputs, which ask for up to 0.8 ns of hold.
 
+5.5 Power targets of release 1.2
+-------------------------------------------------------------------------------
+
+Release 1.2 must lower standard-cell power by at least 15% at partial load
+and 5% at full load against release 1.1, and must not raise idle power, with
+every figure of section 5 still met. The power report of releases 1.0 and 1.1
+read the routed layout's extracted parasitics into the extractor alone, so
+those figures count pin loads and no wire. The table gives both layouts by
+that method and with the wires, on the same simulations (runs 029 and 030).
+
+==============  =========  =========  =========  =========  =========  =========
+workload        1.1        1.2        limit      1.1        1.2        change
+                no wires   no wires              wires      wires      (wires)
+==============  =========  =========  =========  =========  =========  =========
+full load       16.110 mW  12.305 mW  15.30 mW   18.517 mW  14.581 mW  -21.3%
+partial load    5.950 mW   4.380 mW   5.06 mW    6.785 mW   5.166 mW   -23.9%
+idle            1.036 mW   0.917 mW   1.036 mW   1.255 mW   1.116 mW   -11.1%
+==============  =========  =========  =========  =========  =========  =========
+
+With wires, idle is 7.7% and partial load 35.4% of full load. 96.5% of the
+flops are behind a unit gate, 2,080 of them also behind an inferred gate, and
+every SRAM enable is a write or a read.
+
 6 Test
 ===============================================================================
 
