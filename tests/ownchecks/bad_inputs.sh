@@ -219,6 +219,12 @@ if ! python3 scripts/gate_reset.py --netlist tests/ownchecks/gate_reset_open.v -
   failures=$((failures + 1))
 fi
 
+# ---- Test clock muxes put back after synthesis -----------------------------
+
+# A netlist without the clock pads has no clock net to put a mux on
+expect_fail "clock mux insertion, netlist without the clock pads" \
+  python3 scripts/clock_mux_insert.py tests/ownchecks/gated_half.v "$work/muxed.v"
+
 if [ "$failures" -ne 0 ]; then
   echo "FAIL  bad_inputs  $failures cases were not rejected"
   exit 1
