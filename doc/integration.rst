@@ -108,11 +108,12 @@ beside the outputs, on the south side and at its two corners. Bonded with
 up to 5.3 nH each, they keep ground bounce within 0.4 V. Each 10 nF of
 decoupling at the IOVDD pins drops by 36 mV per such edge.
 
-The core supply has 2.95 nF of on-die decoupling between VDD and VSS, in
-86,396 decap cells spread over the standard-cell rows (doc/spec.rst section
-5.2, typical corner). It leaks 0.066 mW at 1.2 V and 25 C. Board decoupling
+The core supply has 3.03 nF of on-die decoupling between VDD and VSS, in
+88,491 decap cells spread over the standard-cell rows (doc/spec.rst section
+5.2, typical corner). It leaks 0.068 mW at 1.2 V and 25 C. Board decoupling
 of VDD is sized with this capacitance in parallel. At idle the core draws
-0.86 mA from VDD for its standard cells.
+0.93 mA from VDD for its standard cells, with the routed wires counted
+(doc/spec.rst section 5.5).
 
 The three functional clocks are asynchronous to one another. Each domain
 leaves reset on the second rising edge of its own clock after its reset pin
@@ -127,16 +128,18 @@ In test mode (`test_mode` high) every flop is clocked by `scan_clk` at up to
 25 MHz, and the resets pass straight to the flops. With `scan_en` high the
 eight chains shift from `hin_data[7:0]` to `hout_data[7:0]`. scan_chains.txt
 gives the flops of each chain in shift order, which a pattern generator
-needs. The chains hold 582 or 583 flops each in run 015. Memory BIST is
-started over the host link with the BIST command and runs March C- on all 11
-SRAMs. Its result is the BIST_DONE status packet, whose detail names the first
-failing memory (doc/interface.rst section 4.3).
+needs. The chains hold 581 or 582 flops each in run 030, and the clock
+gates that synthesis inferred open with `scan_en`, so a shift reaches every
+flop. Memory BIST is started over the host link with the BIST command and
+runs March C- on all 11 SRAMs. Its result is the BIST_DONE status packet,
+whose detail names the first failing memory (doc/interface.rst section 4.3).
 
 5 Status
 ===============================================================================
 
-The chip is not signed off, as the README states. Release 1.1 comes from
-run 025, which passed every check but mutants and failed that one at the
-release bars. Its views were written from the database of run 025, and
-runs/025_release.rst lists their SHA-256 sums. Release 1.0 and its views
-come from run 020 and commit bb8ecd7. The views carry no figure of their own.
+The chip is not signed off, as the README states. Release 1.2 comes from
+run 030, which passed every check but mutants and failed that one at the
+release bars. Its views were written from the database of run 030, and
+runs/030_release.rst lists their SHA-256 sums. Release 1.1 and its views come
+from run 025 and commit 6f9a3d8, and release 1.0 from run 020 and commit
+bb8ecd7. The views carry no figure of their own.

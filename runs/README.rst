@@ -73,4 +73,17 @@ run    date        commit   stage         WNS ns   TNS ns  hold    overflow  DRC
 025    2026-12-21  af131ce  release       +0.984   0.000   +0.059  0         0      644,214     release candidate 1.1: open on mutants
                                                                                                 alone (24 of 30), FAIL on it at --release;
                                                                                                 power targets met, 2.950 nF of decap
+026    2026-12-21  6f9a3d8  power         n/a      n/a     n/a     n/a       n/a    644,214     1.1 rebuilt: 82% of full and 83% of
+                                                                                                partial load is clock; trees by level,
+                                                                                                load enables by duty
+027    2026-12-21  40689df  own IR map    n/a      n/a     n/a     n/a       n/a    n/a         map solved with setRC's resistances:
+                                                                                                0.420% to 0.201% on 1.1 with the LEF's
+028    2026-12-21  e55b60b  global route  +0.942   0.000   +0.100  n/a       n/a    n/a         inferred gates and drive-2 leaves:
+                                                                                                partial 6.20 to 4.61 mW placed estimate
+029    2026-12-21  1151e90  sign-off      +0.984   0.000   +0.095  0         n/a    618,860     bare banks broke clock slew, fixed; power
+                                                                                                with wires 5.166 mW partial (6.785 in
+                                                                                                1.1); recorded
+030    2026-12-21  04a0bc9  release       +0.984   0.000   +0.095  0         0      618,860     release candidate 1.2: open on mutants
+                                                                                                alone (24 of 30), FAIL on it at --release;
+                                                                                                power targets met by both methods
 =====  ==========  =======  ============  =======  ======  ======  ========  =====  ==========  ==========================================
