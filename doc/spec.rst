@@ -549,7 +549,7 @@ A bank of N flops whose enable is high in a share d of its unit's open
 cycles saves N (1 - d) 0.0256 pJ a cycle and costs 0.0217 + 0.0147 d pJ.
 Four flops pay up to d = 0.69, a single flop only below d = 0.13. Synthesis
 splits a bank into gates of four or five flops, each of which drives its
-flops without a buffer (section 5.4).
+flops directly or, where the bank is wide, through one buffer (section 5.4).
 
 A flop whose reset synchronizer powers up already low takes its reset only
 at a clock edge, and a gate that is shut during reset would keep such flops
@@ -578,9 +578,11 @@ before any other step reads it. Synthesis also keeps the multiplexer of every
 register whose asynchronous reset is untimed, so constraints/synth.sdc times
 `test_mode`, `scan_en` and `rst_n` to clk with 1 ns of input delay. These pins
 are static or asynchronous on the chip, and layout and sign-off constrain
-them as section 4 and flow.sdc state. The equivalence check proves the final
-netlist, muxes included, against the RTL with the hints of the gated
-registers.
+them as section 4 and flow.sdc state. Sign-off's equivalence check compares
+the final netlist, muxes included, with the RTL. CI's equivalence step proves
+the synthesized netlist against the RTL in its synthesis view, with the hints
+of the gated registers, and the layout netlist against the synthesized one
+with the muxes back.
 
 5.4 Clock tree
 -------------------------------------------------------------------------------
