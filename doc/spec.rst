@@ -578,8 +578,9 @@ before any other step reads it. Synthesis also keeps the multiplexer of every
 register whose asynchronous reset is untimed, so constraints/synth.sdc times
 `test_mode`, `scan_en` and `rst_n` to clk with 1 ns of input delay. These pins
 are static or asynchronous on the chip, and layout and sign-off constrain
-them as section 4 and flow.sdc state. Sign-off's equivalence check compares
-the final netlist, muxes included, with the RTL. CI's equivalence step proves
+them as section 4 and flow.sdc state. Sign-off's equivalence check proves
+the final netlist equal to the synthesized one, both with the muxes, and
+CI's equivalence step proves
 the synthesized netlist against the RTL in its synthesis view, with the hints
 of the gated registers, and the layout netlist against the synthesized one
 with the muxes back.
