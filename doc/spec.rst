@@ -574,16 +574,16 @@ Two settings make the inference possible. Synthesis infers no gate anywhere
 in a design whose clocks pass a cell, so it reads the test clock mux in a
 view without the mux (tools/clock_mux_synth.sv), and the written netlist gets
 the kit mux back under its own name and pins (scripts/clock_mux_insert.py)
-before any other step reads it. Synthesis also keeps the multiplexer of every
-register whose asynchronous reset is untimed, so constraints/synth.sdc times
-`test_mode`, `scan_en` and `rst_n` to clk with 1 ns of input delay. These pins
-are static or asynchronous on the chip, and layout and sign-off constrain
-them as section 4 and flow.sdc state. Sign-off's equivalence check proves
-the final netlist equal to the synthesized one, both with the muxes, and
-CI's equivalence step proves
-the synthesized netlist against the RTL in its synthesis view, with the hints
-of the gated registers, and the layout netlist against the synthesized one
-with the muxes back.
+before any other step reads it. Synthesis also infers no gate while
+`test_mode`, which selects the reset bypass of every flop, is timed to
+scan_clk alone or to all three functional clocks, so constraints/synth.sdc
+times `test_mode`, `scan_en` and `rst_n` to clk alone with 1 ns of input
+delay. These pins are static or asynchronous on the chip, and layout and
+sign-off constrain them as section 4 and flow.sdc state. Sign-off's
+equivalence check proves the final netlist equal to the synthesized one,
+both with the muxes. CI's equivalence step proves the synthesized netlist
+against the RTL in its synthesis view, with the hints of the gated registers,
+and the layout netlist against the synthesized one with the muxes back.
 
 5.4 Clock tree
 -------------------------------------------------------------------------------
