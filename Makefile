@@ -325,11 +325,20 @@ CHECK_DIR     := $(BUILD)/checks
 
 # Every check runs, and the target fails if any of them failed
 own-checks:
-	@status=0; for check in gated-share xprop-check port-skew power-report clock-tree power-kinds ir-map decap-cap; do \
+	@status=0; for check in gated-share clock-mux-check xprop-check port-skew power-report clock-tree power-kinds ir-map \
+	  decap-cap; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 gated-share: $(CHECK_NETLIST)
 	python3 scripts/gated_share.py $(CHECK_NETLIST) --report $(REPORT_DIR)/gated_share.txt
+
+# The test clock muxes traced to their pads, after synthesis and, once it
+# exists, in the routed netlist
+.PHONY: clock-mux-check
+clock-mux-check: $(SYNTH_DIR)/gusty_tof.v
+	@mkdir -p $(REPORT_DIR)
+	python3 scripts/clock_mux_check.py $(SYNTH_DIR)/gusty_tof.v $(wildcard $(BUILD)/final/gusty_tof.v) \
+	  --report $(REPORT_DIR)/clock_mux.txt
 
 xprop-check: $(CHECK_NETLIST)
 	python3 scripts/xprop_check.py --netlist $(CHECK_NETLIST) --rtl --work $(CHECK_DIR)/xprop \
@@ -464,6 +473,7 @@ ci-equivalence:
 	  EQUIV_MUXED_NETLIST=$(CI_BUILD)/synth/gusty_tof.v \
 	  EQUIV_SOURCES="$(RTL_FILES)" EQUIV_SDC=$(SYNTH_SDC) DATA_WIDTH=$(DATA_WIDTH) EQUIV_THREADS=$(CI_THREADS) $(GATE_ENV) \
 	  $(EQUIVALENCE)
+	python3 scripts/clock_mux_check.py $(CI_BUILD)/synth/gusty_tof.v $(CI_LAYOUT).v
 
 ci-early:
 	signoff run signoff/gusty_tof.toml --early $(CI_LAYOUT).def -j $(CI_JOBS) --out build/signoff/ci_early

@@ -225,6 +225,26 @@ fi
 expect_fail "clock mux insertion, netlist without the clock pads" \
   python3 scripts/clock_mux_insert.py tests/ownchecks/gated_half.v "$work/muxed.v"
 
+# ---- Test clock mux structure ----------------------------------------------
+
+# Small netlists with the clock pads, the three muxes and a few flops. The
+# good one selects the third mux through an inverter pair, as layout does,
+# and must pass
+expect_fail "clock mux check, missing netlist" \
+  python3 scripts/clock_mux_check.py "$work/missing.v"
+expect_fail "clock mux check, mux inputs swapped" \
+  python3 scripts/clock_mux_check.py tests/ownchecks/mux_swapped.v
+expect_fail "clock mux check, select on scan_en" \
+  python3 scripts/clock_mux_check.py tests/ownchecks/mux_select_scan_en.v
+expect_fail "clock mux check, select inverted once" \
+  python3 scripts/clock_mux_check.py tests/ownchecks/mux_select_inverted.v
+expect_fail "clock mux check, a load on the pad side" \
+  python3 scripts/clock_mux_check.py tests/ownchecks/mux_pad_load.v
+if ! python3 scripts/clock_mux_check.py tests/ownchecks/mux_good.v > /dev/null; then
+  echo "not accepted  clock mux check, muxes wired as intended"
+  failures=$((failures + 1))
+fi
+
 if [ "$failures" -ne 0 ]; then
   echo "FAIL  bad_inputs  $failures cases were not rejected"
   exit 1
