@@ -358,6 +358,22 @@ clock-tree:
 	TREE_DEF=$(CHECK_DEF) TREE_SPEF="$(CHECK_SPEF)" TREE_POWER="$(CLOCK_POWER)" TREE_REPORT=$(REPORT_DIR)/clock_tree.txt \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/clock_tree.tcl
 
+# Hold repair cells of the routed layout by the stage that added them, their
+# master and the kind of endpoint they serve, with sign-off's parasitics
+HOLD_DEF       ?= $(BUILD)/final/gusty_tof.def
+HOLD_TREE_DEF  ?= $(LAYOUT_DIR)/3_cts.def
+HOLD_GR_DEF    ?= $(LAYOUT_DIR)/4_route_global.def
+HOLD_SPEF_FAST ?= $(wildcard $(BUILD)/signoff/gusty_tof/parasitics/fast_1p32V_m40C.spef)
+HOLD_SPEF_SLOW ?= $(wildcard $(BUILD)/signoff/gusty_tof/parasitics/slow_1p08V_125C.spef)
+HOLD_REPORT    ?= $(REPORT_DIR)/hold_cells.txt
+
+.PHONY: hold-cells
+hold-cells:
+	@mkdir -p $(dir $(HOLD_REPORT))
+	HOLD_DEF=$(HOLD_DEF) HOLD_TREE_DEF=$(HOLD_TREE_DEF) HOLD_GR_DEF=$(HOLD_GR_DEF) HOLD_SPEF_FAST="$(HOLD_SPEF_FAST)" \
+	  HOLD_SPEF_SLOW="$(HOLD_SPEF_SLOW)" HOLD_REPORT=$(HOLD_REPORT) \
+	  $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/hold_cells.tcl
+
 power-report:
 	python3 scripts/power_report.py --def $(CHECK_DEF) --spef "$(CHECK_SPEF)" --work $(CHECK_DIR)/power \
 	  --report $(REPORT_DIR)/power.txt --jobs $(THREADS) --openroad "$(OPENROAD)" \

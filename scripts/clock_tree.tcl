@@ -145,10 +145,10 @@ foreach clock $clocks {
   set sinks($clock) {}
   set others($clock) {}
   set reached($clock) 0
-  set queue [lmap root $roots {list $root 0 "" 0}]
+  set queue [lmap root $roots {list $root 0 "" 0 "" 0 pad}]
   while {[llength $queue] > 0} {
     set queue [lassign $queue entry]
-    lassign $entry net level gate inverted
+    lassign $entry net level gate inverted bank hops driver
     set net_name [get_full_name $net]
     if {[info exists net_level($net_name)]} {
       fail "clock net $net_name is reached twice"
@@ -172,9 +172,13 @@ foreach clock $clocks {
       set macro [[[sta::sta_to_db_inst $cell] getMaster] isBlock]
       if {[info exists register_pin($name)] || $macro} {
         set leaf 1
-        lappend sinks($clock) [list $pin $level $gate $inverted [expr {$macro ? "macro" : "flop"}]]
+        lappend sinks($clock) [list $pin $level $gate $inverted [expr {$macro ? "macro" : "flop"}] \
+          $bank $hops $driver]
         if {[info exists register_pin($name)]} {
           incr reached($clock)
+        }
+        if {!$macro} {
+          incr net_flops($net_name)
         }
         continue
       }
@@ -196,13 +200,21 @@ foreach clock $clocks {
         set unit_clock($below) $clock
         set unit_inverted($below) $inverted
       }
+      if {$kind eq "inferred"} {
+        set inferred_pin($cell_name) $pin
+        set inferred_level($cell_name) $level
+        set inferred_clock($cell_name) $clock
+        set inferred_inverted($cell_name) $inverted
+        incr net_inferred($net_name)
+      }
       set output [get_pins -of_objects $cell -filter "direction == output"]
       if {[llength $output] != 1} {
         fail "tree cell $cell_name has [llength $output] outputs"
       }
       set next [get_nets -quiet -of_objects $output]
       if {$next ne ""} {
-        lappend queue [list $next [expr {$level + 1}] $below [expr {$inverted ^ ($kind eq "inverter")}]]
+        lappend queue [list $next [expr {$level + 1}] $below [expr {$inverted ^ ($kind eq "inverter")}] \
+          [expr {$kind eq "inferred" ? $cell_name : $bank}] [expr {$kind eq "inferred" ? 0 : $hops + 1}] $kind]
       }
     }
     lappend nets($clock) [list $net $net_name $level $fanout $leaf]
@@ -388,6 +400,99 @@ proc spread {key} {
   return [list [llength $values] [format %.3f $low] [format %.3f $high] [format %.3f [expr {$high - $low}]]]
 }
 
+# ---- Insertion by sink group -----------------------------------------------
+
+# A flop below an inferred gate is in a bare bank when the gate drives its
+# net, and in a bank with a buffer when buffers lie between them. The tree
+# builder may have put leaf buffers below a bank's own buffer.
+set sink_groups {
+  ungated   "flops, ungated clusters"
+  bare      "flops, bare banks"
+  buffered  "flops, banks with a buffer"
+  other     "flops, other"
+  inferred  "inferred gate CLK pins"
+  unit      "unit gate CLK pins"
+  macro     "SRAM clock pins"
+}
+
+foreach clock $clocks {
+  set period [get_property [get_clocks $clock] period]
+  foreach sink $sinks($clock) {
+    lassign $sink pin level gate inverted kind bank hops driver
+    set edge [expr {$inverted ? "fall" : "rise"}]
+    if {$kind eq "macro"} {
+      set group macro
+    } elseif {$bank eq ""} {
+      set group [expr {$driver in {buffer inverter} ? "ungated" : "other"}]
+    } elseif {$hops == 0} {
+      set group bare
+    } elseif {$driver eq "buffer"} {
+      set group buffered
+    } else {
+      set group other
+    }
+    set delay [insertion $pin $inverted $period]
+    lappend grouped($clock,$group,$edge) $delay
+    if {$bank ne "" && $kind eq "flop"} {
+      lappend bank_delays($bank) $delay
+      lappend bank_groups($bank) $group
+      if {![info exists bank_buffers($bank)] || $hops > $bank_buffers($bank)} {
+        set bank_buffers($bank) $hops
+      }
+    }
+  }
+  foreach unit [array names unit_clock] {
+    if {$unit_clock($unit) eq $clock} {
+      lappend grouped($clock,unit,[expr {$unit_inverted($unit) ? "fall" : "rise"}]) $unit_delay($unit)
+    }
+  }
+  foreach name [array names inferred_clock] {
+    if {$inferred_clock($name) eq $clock} {
+      set inferred_delay($name) [insertion $inferred_pin($name) $inferred_inverted($name) $period]
+      lappend grouped($clock,inferred,[expr {$inferred_inverted($name) ? "fall" : "rise"}]) $inferred_delay($name)
+    }
+  }
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  set middle [expr {[llength $sorted] / 2}]
+  if {[llength $sorted] % 2} {
+    return [lindex $sorted $middle]
+  }
+  return [expr {([lindex $sorted [expr {$middle - 1}]] + [lindex $sorted $middle]) / 2.0}]
+}
+
+# ---- Inferred gates --------------------------------------------------------
+
+# Setup slack at each inferred gate's enable, func mode, and the delay from
+# its CLK pin to the latest flop of its bank
+set gate_margin 0.1
+foreach name [array names inferred_clock] {
+  set cell [get_cells -of_objects $inferred_pin($name)]
+  set enable ""
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq "GATE"} {
+      set enable $pin
+    }
+  }
+  if {$enable eq ""} {
+    fail "inferred gate $name has no GATE pin"
+  }
+  if {![info exists bank_delays($name)]} {
+    fail "inferred gate $name clocks no flop"
+  }
+  set slack [get_property $enable slack_max]
+  set enable_slack($name) [expr {[string is double -strict $slack] && abs($slack) < 1e6 ? $slack : ""}]
+  set bank_delay($name) [expr {[tcl::mathfunc::max {*}$bank_delays($name)] - $inferred_delay($name)}]
+  set groups [lsort -unique $bank_groups($name)]
+  set bank_kind($name) [expr {$groups eq "bare" ? "bare" : $groups eq "buffered" ? "buffer" : "mixed"}]
+}
+
 # ---- Clock power -----------------------------------------------------------
 
 # The power files escape the brackets in names, so backslashes are dropped
@@ -431,6 +536,7 @@ proc add {table key value} {
 }
 
 set report [open $::env(TREE_REPORT) w]
+set gates_path [file join [file dirname $::env(TREE_REPORT)] clock_tree_gates.txt]
 proc emit {handle line} {
   puts $handle $line
   puts $line
@@ -596,6 +702,143 @@ foreach clock $clocks {
     }
   }
 
+  # Insertion by sink group
+  emit $report ""
+  emit $report "Insertion delay at the slow corner by group of sinks. Ungated flops hang on the net of a tree\
+    buffer with no inferred gate above them."
+  emit $report ""
+  emit $report [format "%-28s %5s %6s %8s %8s %8s %8s" group edge count "min ns" "mean ns" "max ns" "skew ns"]
+  set means {}
+  set sink_means {}
+  foreach {group label} $sink_groups {
+    foreach edge {rise fall} {
+      if {![info exists grouped($clock,$group,$edge)]} {
+        if {$edge eq "rise" && $group ne "other"} {
+          emit $report [format "%-28s %5s %6d %8s %8s %8s %8s" $label $edge 0 - - - -]
+        }
+        continue
+      }
+      set values $grouped($clock,$group,$edge)
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      emit $report [format "%-28s %5s %6d %8.3f %8.3f %8.3f %8.3f" $label $edge [llength $values] $low \
+        [mean $values] $high [expr {$high - $low}]]
+      if {$edge eq "rise"} {
+        lappend means [mean $values]
+        if {$group ni {inferred unit}} {
+          lappend sink_means [mean $values]
+        }
+      }
+    }
+  }
+  emit $report ""
+  if {[llength $sink_means] > 1} {
+    emit $report [format "The rising-edge group means spread over %.3f ns across the %d groups of flop and SRAM\
+      pins, and over %.3f ns across all %d groups." \
+      [expr {[tcl::mathfunc::max {*}$sink_means] - [tcl::mathfunc::min {*}$sink_means]}] [llength $sink_means] \
+      [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}] [llength $means]]
+  } elseif {[llength $means] > 1} {
+    emit $report [format "The rising-edge flop and SRAM pins form one group. With the gate CLK pins, the group means\
+      spread over %.3f ns." [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
+  }
+
+  # Inferred gates
+  set gates {}
+  foreach name [lsort [array names inferred_clock]] {
+    if {$inferred_clock($name) eq $clock} {
+      lappend gates $name
+    }
+  }
+  emit $report ""
+  if {[llength $gates] == 0} {
+    emit $report "No inferred clock gate is on this tree."
+  } else {
+    set slacks {}
+    set delays_of_banks {}
+    set tight 0
+    set open 0
+    set deep 0
+    array unset banks
+    foreach name $gates {
+      lappend delays_of_banks $bank_delay($name)
+      incr banks($bank_kind($name))
+      if {$bank_buffers($name) > 1} {
+        incr deep
+      }
+      if {$enable_slack($name) eq ""} {
+        incr open
+        continue
+      }
+      lappend slacks $enable_slack($name)
+      if {$enable_slack($name) < $bank_delay($name) + $gate_margin} {
+        incr tight
+      }
+    }
+    set kinds_text {}
+    foreach {kind label} {bare "bare banks" buffer "banks with a buffer" mixed "mixed banks"} {
+      if {[info exists banks($kind)]} {
+        lappend kinds_text "$banks($kind) $label"
+      }
+    }
+    set kinds_text [join $kinds_text ", "]
+    emit $report "Inferred clock gates ([llength $gates], $kinds_text), with the setup slack at the GATE pin in\
+      func mode and the bank delay from the CLK pin to the latest flop of the bank. Every gate is listed in\
+      [file tail $gates_path]."
+    emit $report ""
+    emit $report [format "%-20s %6s %8s %8s %8s" value count "min ns" "med ns" "max ns"]
+    foreach {label values} [list "GATE setup slack" $slacks "bank delay" $delays_of_banks] {
+      if {[llength $values] == 0} {
+        emit $report [format "%-20s %6d %8s %8s %8s" $label 0 - - -]
+        continue
+      }
+      emit $report [format "%-20s %6d %8.3f %8.3f %8.3f" $label [llength $values] [tcl::mathfunc::min {*}$values] \
+        [median $values] [tcl::mathfunc::max {*}$values]]
+    }
+    emit $report ""
+    emit $report "$tight of [llength $slacks] gates have a GATE slack below their bank delay plus $gate_margin ns."
+    if {$deep > 0} {
+      emit $report "$deep banks have more than one buffer level between the gate and their flops."
+    }
+    if {$open > 0} {
+      emit $report "$open gates have no timed path to the GATE pin."
+    }
+  }
+
+  # Nets of inferred gates
+  set mixed 0
+  set leaves 0
+  array unset by_level
+  foreach entry $nets($clock) {
+    lassign $entry net name level fanout leaf
+    set gate_pins [expr {[info exists net_inferred($name)] ? $net_inferred($name) : 0}]
+    set flop_pins [expr {[info exists net_flops($name)] ? $net_flops($name) : 0}]
+    if {$leaf} {
+      incr leaves
+      if {$gate_pins > 0 && $flop_pins > 0} {
+        incr mixed
+      }
+    }
+    if {$gate_pins > 0} {
+      add by_level $level,nets 1
+      add by_level $level,pins $gate_pins
+      add by_level $level,mixed [expr {$flop_pins > 0}]
+    }
+  }
+  emit $report ""
+  emit $report "$mixed of the $leaves leaf nets carry both the CLK pin of an inferred gate and flop clock pins."
+  if {[array size by_level] > 0} {
+    emit $report ""
+    emit $report "Nets that carry CLK pins of inferred gates, by level of the net."
+    emit $report ""
+    emit $report [format "%-8s %6s %10s %12s" level nets "gate pins" "with flops"]
+    for {set level 0} {$level <= $depth} {incr level} {
+      if {[info exists by_level($level,nets)]} {
+        emit $report [format "%-8d %6d %10d %12d" $level $by_level($level,nets) $by_level($level,pins) \
+          $by_level($level,mixed)]
+      }
+    }
+  }
+
   # Wire length and capacitance by level
   array unset wiring
   foreach entry $nets($clock) {
@@ -678,6 +921,38 @@ foreach clock $clocks {
     lappend verdicts [format "PASS  %-8s skew %.3f ns, at most %.2f ns" $clock $skew $skew_bound($clock)]
   }
 }
+
+# Every inferred gate, tightest first
+set handle [open $gates_path w]
+puts $handle "Inferred clock gates of gusty_tof, func mode, slow corner, layout $::env(TREE_DEF)"
+puts $handle ""
+puts $handle "Arrivals are insertion delays at the gate's CLK pin and at the latest flop of its bank, and the\
+  bank delay is their difference. The slack is the setup slack at the GATE pin, and the margin is the slack\
+  less the bank delay."
+puts $handle ""
+puts $handle [format "%-44s %-8s %5s %-6s %7s %5s %8s %9s %8s %8s %9s" gate clock level bank buffers flops \
+  "CLK ns" "latest ns" "bank ns" "slack ns" "margin ns"]
+set rows {}
+foreach name [array names inferred_clock] {
+  set margin [expr {$enable_slack($name) eq "" ? 1e9 : $enable_slack($name) - $bank_delay($name)}]
+  lappend rows [list $name $margin]
+}
+foreach row [lsort -real -index 1 $rows] {
+  lassign $row name margin
+  set slack none
+  set shown -
+  if {$enable_slack($name) ne ""} {
+    set slack [format %.3f $enable_slack($name)]
+    set shown [format %.3f $margin]
+  }
+  puts $handle [format "%-44s %-8s %5d %-6s %7d %5d %8.3f %9.3f %8.3f %8s %9s" $name $inferred_clock($name) \
+    $inferred_level($name) $bank_kind($name) $bank_buffers($name) [llength $bank_delays($name)] $inferred_delay($name) \
+    [tcl::mathfunc::max {*}$bank_delays($name)] $bank_delay($name) $slack $shown]
+}
+if {[llength $rows] == 0} {
+  puts $handle "none"
+}
+close $handle
 
 emit $report ""
 foreach line $verdicts {

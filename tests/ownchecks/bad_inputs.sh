@@ -245,6 +245,28 @@ if ! python3 scripts/clock_mux_check.py tests/ownchecks/mux_good.v > /dev/null; 
   failures=$((failures + 1))
 fi
 
+# ---- Hold cells ------------------------------------------------------------
+
+# The placed layout comes before any hold repair, so it holds no hold cell.
+# A copy of the routed layout cut short loses the end of its COMPONENTS.
+place_def=$(dirname "$cts_def")/2_3_place_detail.def
+final_def=${FINAL_DEF:-build/final/gusty_tof.def}
+expect_fail "hold cells, missing layout" \
+  env HOLD_DEF="$missing" HOLD_TREE_DEF="$cts_def" HOLD_GR_DEF="$cts_def" HOLD_REPORT="$work/hold_cells.txt" \
+  $OPENROAD -no_init -exit scripts/hold_cells.tcl
+if [ -r "$place_def" ] && [ -r "$cts_def" ] && [ -r "$final_def" ]; then
+  expect_fail "hold cells, a layout with no hold cell" \
+    env HOLD_DEF="$place_def" HOLD_TREE_DEF="$cts_def" HOLD_GR_DEF="$cts_def" HOLD_REPORT="$work/hold_cells.txt" \
+    $OPENROAD -no_init -exit scripts/hold_cells.tcl
+  head -c 3000000 "$final_def" > "$work/cut.def"
+  expect_fail "hold cells, a layout cut off in its COMPONENTS" \
+    env HOLD_DEF="$work/cut.def" HOLD_TREE_DEF="$cts_def" HOLD_GR_DEF="$cts_def" HOLD_REPORT="$work/hold_cells.txt" \
+    $OPENROAD -no_init -exit scripts/hold_cells.tcl
+else
+  echo "no input      hold cells: no $place_def, $cts_def or $final_def"
+  failures=$((failures + 1))
+fi
+
 if [ "$failures" -ne 0 ]; then
   echo "FAIL  bad_inputs  $failures cases were not rejected"
   exit 1
