@@ -86,4 +86,7 @@ run    date        commit   stage         WNS ns   TNS ns  hold    overflow  DRC
 030    2026-12-21  04a0bc9  release       +0.984   0.000   +0.095  0         0      618,860     release candidate 1.2: open on mutants
                                                                                                 alone (24 of 30), FAIL on it at --release;
                                                                                                 power targets met by both methods
+031    2026-12-21  04a0bc9  analysis      +0.984   0.000   +0.095  0         0      618,860     1.2 before changes: 1,502 hold cells (979
+                                                                                                in 1.1), scan links 225 (20); group
+                                                                                                means within 0.06 ns, skew 0.616 ns
 =====  ==========  =======  ============  =======  ======  ======  ========  =====  ==========  ==========================================
