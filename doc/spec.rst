@@ -598,32 +598,64 @@ a slew aim of 0.2 ns at the slow corner. The drive-2 buffer reaches 0.2 ns at
 in a square of side D and its driver is about 2.5 D long, so D is at most
 90 um.
 
-The unit gates stand near the root, at levels 3 to 8 of trees whose flops
-sit at levels 9 to 12, so that each gate stops most of the tree behind it.
-The inferred gates stand at levels 7 to 10. The gates that
-synthesis infers are the leaves of their banks. The tree builder puts a
-buffer behind most of them, which costs power in every cycle the gate is
-open, so these buffers are removed once the tree is built. A bank whose gate
-and flops span at most 80 um (half perimeter) is driven by its gate alone,
-about 15 fF of pins and up to 12 fF of wire. A wider bank gets a drive-2
-buffer at the centre of its flops, since a drive-1 gate over 150 to 230 um
-reached 0.18 ns of clock slew at the typical corner against sign-off's
-0.15 ns.
+The unit gates stand near the root, so that each gate stops most of the
+tree behind it. Release 1.3 balances the gated tree by level. The gate of a
+bank whose gate and flops span at most 80 um (half perimeter) stands where a
+leaf buffer would, on a net that feeds leaf buffers, and drives its flops
+alone: about 15 fF of pins and up to 12 fF of wire. The router's tree
+builder takes these gates as leaves of the tree (a hook, tools/README.rst),
+builds nothing below them and counts their banks' delay in the balance, so
+that a bank sits at the depth of an ungated cluster on its leaf buffer. A
+drive-1 gate over 150 to 230 um reached 0.18 ns of clock slew at the typical
+corner against sign-off's 0.15 ns, so the gate of a wider bank stays an
+ordinary sink of the tree builder, which builds the bank a tree of its own,
+most often a single buffer. The builder puts its root cell there; the flow
+resizes it to drive 2, or drive 4 where it feeds buffers.
 
-The tree builder keeps the skew of each clock within 0.20 ns of its own
-estimate. Behind the inferred gates the banks sit a gate deeper than the
-flops on leaf buffers, and the removed buffers change their delay after
-balancing, which adds 0.3 to 0.4 ns. `make clock-tree` therefore bounds the
-skew over all flops and macros at 0.70 ns for clk, 8% of its period, and at
-0.35 ns for hclk and 0.50 ns for smp_clk, which have no inferred gate, and
-fails on a clock net of more than eight loads. Setup and hold are met in
-sign-off with this skew. A bound of 0.35 ns for clk, taken from the tree of
-release 1.1 (0.21 ns), failed at 0.62 ns, and a round of the tree builder's
-own repair of skew did not lower it (run 029).
+The tree builder balances on its own estimate of the banks' delays. A
+scripted stage (flow/clock_balance.tcl) then times the tree on placement
+parasitics at the slow corner and moves each inferred gate whose bank's mean
+arrival lies more than 0.10 ns from the median of clk's sinks one level up
+(a late bank) or down (an early one), where the net has room under the
+fanout limit and the move brings the bank nearer the median. A buffer left
+without loads is removed. Skew is measured on the final routed tree. The
+SRAM clock pins fall inside the flops' spread, so no delay is added on any
+branch.
 
-Hold at the fast corner is met by the hold repair after the tree with a
-margin of 0.10 ns and by the repair of the routed layout. Its worst paths
-are the SRAM data and address inputs, which ask for up to 0.8 ns of hold.
+Skew bounds come from the hold and setup budgets, in slow-corner skew as
+`make clock-tree` measures it:
+
+- Hold between two flops of one tree binds at the fast corner. The shortest
+  path is a scan link, from Q straight to the next flop's SCD. At 0.1 ns of
+  clock slew the scan flop's clock-to-output is 0.435 ns slow and 0.197 ns
+  fast, and SCD asks for -0.25 and -0.11 ns of hold (the kit's Liberty).
+  With the early derate of 0.95 and 0.05 ns of hold uncertainty, a link
+  holds while its capturing clock comes at most 0.61 ns (slow) or 0.24 ns
+  (fast) after its launching clock. Tree delays at the fast corner are 0.49
+  of those at the slow corner (drive-2 buffer 0.116 against 0.238 ns, gate
+  0.121 against 0.257 ns), so the fast corner binds at 0.50 ns of
+  slow-corner skew. The repair aims 0.10 ns above zero, which takes 0.20 ns
+  of it: flops up to 0.30 ns apart need no hold cell on their link.
+- Setup does not bind: clk's worst setup slack was +0.984 ns at 0.62 ns of
+  skew in release 1.2, and shift runs the same trees at 25 MHz.
+- The SRAM inputs A_ADDR and A_DIN ask for 0.85 to 1.05 ns of hold at the
+  slow corner and 0.34 to 0.42 ns at the fast corner (the kit's Liberty),
+  more than a flop's clock-to-output at either, so they need hold cells at
+  any skew, most at the slow corner. An SRAM clock pin that comes after its
+  launching flops adds that time to each of its inputs.
+
+`make clock-tree` therefore bounds the skew over all flops and macro clock
+pins at 0.35 ns for clk, inside the hold budget of 0.30 to 0.50 ns: 1.1's
+ungated tree reached 0.21 ns, and a gate and a leaf buffer at one level
+differ by about 0.1 ns. hclk keeps 0.35 ns and smp_clk 0.50 ns, both within
+the budget. The check fails on a clock above its bound and on a clock net of
+more than eight loads. A bound that a run misses is recorded as missed, not
+raised. Release 1.2 had raised clk's bound to 0.70 ns to fit its 0.62 ns
+(runs 029 and 031).
+
+Hold at both corners is met by the hold repair after the tree, at global
+route and after routing, each with a margin of 0.10 ns. Most hold cells
+serve the SRAM inputs (run 031).
 
 5.5 Power targets of release 1.2
 -------------------------------------------------------------------------------

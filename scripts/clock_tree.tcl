@@ -15,7 +15,7 @@ proc fail {message} {
 
 # Skew bounds in ns, from the clock tree section of doc/spec.rst
 array set skew_bound {
-  clk      0.70
+  clk      0.35
   hclk     0.35
   smp_clk  0.50
 }
