@@ -14,7 +14,13 @@ TOOL_VERSIONS := gatesyn --version; laypnr -version
 # from the environment. The tree spends skew on timing unless it is bounded,
 # and the bound keeps the port registers near their mean arrival. A detailed
 # route that has not converged after 40 minutes stops with its violations.
-LAYOUT_OPTIONS := CTS_EXTRA_ARGS="-max_skew 0.20" DROUTE_EXTRA_ARGS="-droute_time_limit 2400"
+# The clock tree step marks the inferred gates as leaves of the tree through
+# a hook.
+LAYOUT_OPTIONS := CTS_EXTRA_ARGS="-max_skew 0.20" DROUTE_EXTRA_ARGS="-droute_time_limit 2400" \
+                  CTS_LEAF_GATES_TCL=tools/cts_leaf_gates.tcl
+
+# Hooks that the layout steps source, whose content the stages track
+LAYOUT_HOOKS := tools/cts_leaf_gates.tcl
 
 # Gate-level simulation for the own checks. The scripts fill in the fields in
 # braces. Times are in ps, the precision of the bench.
