@@ -7,6 +7,50 @@ source flow/setup.tcl
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Banks of the inferred gates
+# ----------------------------------------------------------------------------
+
+# A gate that synthesis inferred drives a bank of four or five flops. A bank
+# whose gate and flops span up to 80 um (half perimeter) hangs on its gate
+# alone, which kept every such bank under 0.12 ns of slew at the typical
+# corner in run 029. Such a gate is a leaf of the tree. The drive-1 gate
+# alone reached 0.18 ns on wider banks against sign-off's 0.15 ns (DR-20),
+# so the tree builder gives each wide bank a leaf buffer of its own and
+# balances it with the rest of the tree.
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set bank_limit     80.0
+set inferred_gates {}
+set leaf_gates     {}
+set wide_gates     {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match u_core.u_cg_* [$inst getName]]} {
+    continue
+  }
+  lappend inferred_gates [$inst getName]
+  lassign [centre $inst] x y
+  set xs [list $x]
+  set ys [list $y]
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [centre [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  if {$span <= $bank_limit} {
+    lappend leaf_gates [$inst getName]
+  } else {
+    lappend wide_gates [$inst getName]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
@@ -15,9 +59,20 @@ set block [ord::get_db_block]
 # first cells of each tree, and the registers behind them are balanced
 # against the ungated ones.
 #
+# Balance by level (spec 5.4): each inferred gate stands where a leaf buffer
+# would, on a net that feeds leaf buffers, so that its bank sits at the depth
+# of an ungated cluster. The router's tree builder takes such gates as leaves
+# of the tree from a hook of its own (tools/README.rst), builds nothing below
+# them and balances them with their banks.
+#
 # The kit's fanout limit of 8 holds on clock nets too, so no cluster or
 # buffer drives more than 8 loads. Options of the router's own come from the
 # environment.
+if {[info exists ::env(CTS_LEAF_GATES_TCL)] && $::env(CTS_LEAF_GATES_TCL) ne ""} {
+  source $::env(CTS_LEAF_GATES_TCL)
+} else {
+  error "no hook in CTS_LEAF_GATES_TCL to mark the inferred gates as leaves of the tree"
+}
 set tool_args [expr {[info exists ::env(CTS_EXTRA_ARGS)] ? $::env(CTS_EXTRA_ARGS) : ""}]
 
 # The plan of doc/spec.rst section 5.4. Leaves drive clusters of at most
@@ -31,67 +86,46 @@ clock_tree_synthesis \
   -sink_clustering_size   8 \
   {*}$tool_args
 
-# A gate that synthesis inferred drives a bank of four or five flops. The
-# tree builder puts a buffer behind most such gates, which costs power in
-# every cycle the gate is open, so those buffers go. A bank whose gate and
-# flops span up to 80 um (half perimeter) hangs on its gate alone, which kept
-# every such bank under 0.12 ns of slew at the typical corner in run 029's
-# first build. A wider bank gets a drive-2 buffer at the centre of its flops,
-# since the drive-1 gate alone reached 0.18 ns there against sign-off's
-# 0.15 ns (DR-20).
-set inferred_gates {}
-set bank_buffers   {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match u_core.u_cg_* [$inst getName]]} {
-    continue
-  }
-  lappend inferred_gates $inst
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+# A narrow bank has nothing between its gate and its flops. Behind a wide
+# bank's gate the tree builder puts the root of a tree of its own, in the
+# root cell; a bank needs drive 2 there, or drive 4 where the root feeds
+# buffers.
+set behind  {}
+set resized 0
+foreach name $inferred_gates {
+  set leaf [expr {[lsearch -exact $leaf_gates $name] >= 0}]
+  foreach iterm [[[[$block findInst $name] findITerm GCLK] getNet] getITerms] {
     set load [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
-      lappend bank_buffers [$load getName]
+    if {![$iterm isInputSignal] || [string match sg13g2_*df* [[$load getMaster] getName]]} {
+      continue
+    }
+    if {$leaf} {
+      lappend behind [$load getName]
+      continue
+    }
+    set feeds_buffers 0
+    foreach out [[[$load findITerm X] getNet] getITerms] {
+      if {[$out isInputSignal] && [string match sg13g2_buf_* [[[$out getInst] getMaster] getName]]} {
+        set feeds_buffers 1
+      }
+    }
+    set cell [expr {$feeds_buffers ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
+    if {[[$load getMaster] getName] ne $cell} {
+      replace_cell [get_cells [$load getName]] $cell
+      incr resized
     }
   }
 }
-if {[llength $bank_buffers] > 0} {
-  remove_buffers {*}$bank_buffers
+if {[llength $behind] > 0} {
+  error "cells behind the gates of narrow banks: [lrange $behind 0 9]"
 }
+puts [format "clock tree: %d inferred gates, %d as leaves, %d wide banks, %d bank roots resized" \
+  [llength $inferred_gates] [llength $leaf_gates] [llength $wide_gates] $resized]
 
-set bank_limit 80.0
-set wide_banks 0
-foreach gate $inferred_gates {
-  set net [[$gate findITerm GCLK] getNet]
-  lassign [$gate getLocation] x y
-  set xs [list $x]
-  set ys [list $y]
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-      lappend sinks [list $x $y]
-    }
-  }
-  set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-                                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-  if {$span <= $bank_limit} {
-    continue
-  }
-  set cx 0.0
-  set cy 0.0
-  foreach sink $sinks {
-    set cx [expr {$cx + [lindex $sink 0]}]
-    set cy [expr {$cy + [lindex $sink 1]}]
-  }
-  set centre [list [ord::dbu_to_microns [expr {round($cx / [llength $sinks])}]] \
-                   [ord::dbu_to_microns [expr {round($cy / [llength $sinks])}]]]
-  insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -location $centre \
-    -buffer_name clkbuf_bank -net_name clknet_bank
-  incr wide_banks
-}
-puts [format "clock tree: %d of %d inferred gates drive their banks alone, %d through a buffer (%d tree buffers removed)" \
-  [expr {[llength $inferred_gates] - $wide_banks}] [llength $inferred_gates] $wide_banks [llength $bank_buffers]]
+# The tree builder balances on its own estimate of the banks' delays. A
+# scripted stage then moves the gates whose banks stand furthest from the
+# median arrival a level up or down the tree (spec 5.4).
+source flow/clock_balance.tcl
 
 # ----------------------------------------------------------------------------
 # Timing on propagated clocks
