@@ -38,6 +38,50 @@ set needs_repair [extract_and_report $rules $spef "routed"]
 report_checks -path_delay max -group_path_count 5 -digits 3 > $reports/eco_setup_before.txt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/eco_hold_before.txt
 
+# The latest paths of clk lose their slow edges. Sign-off reads wires 12%
+# heavier at the slow corner than this extraction, which costs most where a
+# weak driver faces a long wire: the pkt_ctrl path that sign-off found
+# latest (0.95 ns) reads 1.58 ns here. Each driver with an edge slower than
+# eco_slew on a clk path within eco_slack takes the next drive strength that
+# the library has.
+set eco_slack 1.70
+set eco_slew  0.50
+set upsized   {}
+foreach path [find_timing_paths -path_delay max -path_group clk -group_path_count 2000 -endpoint_path_count 1 \
+                -sort_by_slack -slack_max $eco_slack] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < $eco_slew} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {[lsearch -exact $upsized $name] >= 0 || ![regexp {^(sg13g2_\w+_)(\d+)$} [get_property $cell ref_name] -> base drive]} {
+      continue
+    }
+    foreach stronger {2 4 8} {
+      if {$stronger > $drive && [get_lib_cells -quiet */${base}$stronger] ne ""} {
+        lappend upsized $name ${base}$stronger
+        break
+      }
+    }
+  }
+}
+puts "slow edges on late clk paths: [expr {[llength $upsized] / 2}] drivers to upsize"
+if {[llength $upsized] > 0} {
+  set needs_repair 1
+}
+
+# Sign-off reads wires 12% lighter at the fast corner, which costs most on
+# the SRAM inputs, whose hold is longest: their repair aims eco_sram_hold
+# higher, by a larger hold uncertainty at the SRAM clock pins for the
+# repair alone.
+set eco_sram_hold   0.04
+set sram_clock_pins [get_pins -quiet {*/A_CLK */A_BIST_CLK}]
+if {[llength $sram_clock_pins] == 0} {
+  error "no SRAM clock pins"
+}
+
 # ----------------------------------------------------------------------------
 # Repair round
 # ----------------------------------------------------------------------------
@@ -46,9 +90,14 @@ report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/eco_hold_
 # routes the changed nets again from their new guides.
 if {$needs_repair} {
   global_route -start_incremental
+  foreach {name master} $upsized {
+    replace_cell [get_cells $name] $master
+  }
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin 0.10
+  set_clock_uncertainty -hold [expr {0.05 + $eco_sram_hold}] $sram_clock_pins
   repair_timing -hold  -hold_margin  0.05
+  set_clock_uncertainty -hold 0.05 $sram_clock_pins
   detailed_placement
   global_route -end_incremental
 
