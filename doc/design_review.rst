@@ -172,3 +172,43 @@ DR-22  the equivalence run has no hints     minor     the synthesis for equivale
 DR-23  the gate cell is barred in           minor     lifted in synthesis alone; the  the first synthesis of 1.2
        synthesis                                      layout's list keeps it          (run 028)
 =====  ===================================  ========  ==============================  ===============================
+
+5 Review of the release 1.3 plan
+===============================================================================
+
+The plan of release 1.3 balances the clock tree to the inferred gates'
+banks and checks the test clock muxes structurally, with the RTL and the
+locked bench as released. Its review found the cases listed in the next
+table, and corrected three figures of the plan: a buffer stood behind 281
+of the 436 inferred gates in 1.2, not behind every one; the SRAM hold is
+largest at the slow corner; and 1.2's skew bound of 0.35 ns had come from
+release 1.1's tree, not from the 1.2 plan.
+
+=====  ===================================  ========  ==============================  ===============================
+item   failing case                         severity  fix                             covered by
+=====  ===================================  ========  ==============================  ===============================
+DR-24  the tree builder cannot take a       serious   the builder takes narrow        the trials on 1.2's placement
+       bank's delay at a gate's clock pin             banks' gates as leaves (its     (run 032): skew 0.621 to 0.295,
+                                                      own option, tools/README.rst);  0.385 and 0.260 ns routed;
+                                                      a scripted stage moves the      make clock-tree on the release
+                                                      gates of outlying banks a       run (run 033)
+                                                      level; skew measured routed
+DR-25  delay added on many late leaves      serious   balance by level: gates as      power of each trial (run 032)
+       raises clock power                             leaves, wide banks' roots       and of the release run (run
+                                                      resized to drive 2 or 4, no     033); no leaf net mixes gate
+                                                      delay cell on any branch        and flop pins (run 031)
+DR-26  the hold buffer target does not      serious   1.2's hold cells classified by  make hold-cells on 1.2 and 1.1
+       follow from the skew bound                     stage and endpoint kind before  (run 031) and on the release
+                                                      the target is read; the count   run (run 033)
+                                                      is given with and without the
+                                                      global-route stage
+DR-27  the test clock mux check must be     minor     scripts/clock_mux_check.py,     CI's equivalence step and make
+       structural and see the select                  all four pins traced through    own-checks; bad inputs: inputs
+                                                      buffers and inverter pairs      swapped, select on scan_en,
+                                                                                      select inverted once, a load on
+                                                                                      the pad side
+DR-28  a balanced tree takes setup from     minor     enable slack and bank delay     run 031 (no gate short by its
+       inferred gates' enables and hold               per gate, and shift hold into   bank delay plus 0.1 ns); the
+       from shift crossings                           clk flops from the other trees  release run's make clock-tree
+                                                      reported before the targets     and make hold-cells (run 033)
+=====  ===================================  ========  ==============================  ===============================

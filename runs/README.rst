@@ -89,4 +89,7 @@ run    date        commit   stage         WNS ns   TNS ns  hold    overflow  DRC
 031    2026-12-21  04a0bc9  analysis      +0.984   0.000   +0.095  0         0      618,860     1.2 before changes: 1,502 hold cells (979
                                                                                                 in 1.1), scan links 225 (20); group
                                                                                                 means within 0.06 ns, skew 0.616 ns
+032    2026-12-21  de20952  trials        n/a      n/a     n/a     n/a       n/a    n/a         tree trials on 1.2's placement: gates as
+                                                                                                leaves, wide roots resized, a balancing
+                                                                                                stage: skew 0.621 to 0.260 ns routed
 =====  ==========  =======  ============  =======  ======  ======  ========  =====  ==========  ==========================================
