@@ -325,7 +325,7 @@ CHECK_DIR     := $(BUILD)/checks
 
 # Every check runs, and the target fails if any of them failed
 own-checks:
-	@status=0; for check in gated-share clock-mux-check xprop-check port-skew power-report clock-tree power-kinds ir-map \
+	@status=0; for check in gated-share clock-mux-check xprop-check port-skew power-report clock-tree clock-tree-shift power-kinds ir-map \
 	  decap-cap; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
@@ -356,6 +356,14 @@ CLOCK_POWER ?= $(if $(wildcard $(CHECK_DIR)/power/idle.instances.txt),$(CHECK_DI
 clock-tree:
 	@mkdir -p $(REPORT_DIR)
 	TREE_DEF=$(CHECK_DEF) TREE_SPEF="$(CHECK_SPEF)" TREE_POWER="$(CLOCK_POWER)" TREE_REPORT=$(REPORT_DIR)/clock_tree.txt \
+	  $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/clock_tree.tcl
+
+# The same in shift mode, where scan_clk clocks all three trees through the
+# test clock muxes
+.PHONY: clock-tree-shift
+clock-tree-shift:
+	@mkdir -p $(REPORT_DIR)
+	TREE_MODE=shift TREE_DEF=$(CHECK_DEF) TREE_SPEF="$(CHECK_SPEF)" TREE_POWER= TREE_REPORT=$(REPORT_DIR)/clock_tree_shift.txt \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/clock_tree.tcl
 
 # Hold repair cells of the routed layout by the stage that added them, their

@@ -18,6 +18,7 @@ array set skew_bound {
   clk      0.35
   hclk     0.35
   smp_clk  0.50
+  scan_clk 0.50
 }
 
 # The kit's fanout limit for a clock net
@@ -75,7 +76,12 @@ if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
   fail "no design in $::env(TREE_DEF)"
 }
 
-read_sdc constraints/func.sdc
+# The mode's constraints: func by default, shift where TREE_MODE says so
+set mode [expr {[info exists ::env(TREE_MODE)] && $::env(TREE_MODE) ne "" ? $::env(TREE_MODE) : "func"}]
+if {$mode ni {func shift}} {
+  fail "no mode $mode"
+}
+read_sdc constraints/$mode.sdc
 source $platform/setRC.tcl
 
 # ---- Layout state ----------------------------------------------------------
@@ -469,7 +475,7 @@ proc median {values} {
 
 # ---- Inferred gates --------------------------------------------------------
 
-# Setup slack at each inferred gate's enable, func mode, and the delay from
+# Setup slack at each inferred gate's enable, in the mode timed, and the delay from
 # its CLK pin to the latest flop of its bank
 set gate_margin 0.1
 foreach name [array names inferred_clock] {
@@ -536,13 +542,13 @@ proc add {table key value} {
 }
 
 set report [open $::env(TREE_REPORT) w]
-set gates_path [file join [file dirname $::env(TREE_REPORT)] clock_tree_gates.txt]
+set gates_path "[file rootname $::env(TREE_REPORT)]_gates.txt"
 proc emit {handle line} {
   puts $handle $line
   puts $line
 }
 
-emit $report "Clock trees of gusty_tof, func mode, slow corner"
+emit $report "Clock trees of gusty_tof, $mode mode, slow corner"
 emit $report ""
 emit $report "layout        $::env(TREE_DEF) ([expr {$routed ? "routed" : "placed"}])"
 emit $report "parasitics    $parasitics"
@@ -782,7 +788,7 @@ foreach clock $clocks {
     }
     set kinds_text [join $kinds_text ", "]
     emit $report "Inferred clock gates ([llength $gates], $kinds_text), with the setup slack at the GATE pin in\
-      func mode and the bank delay from the CLK pin to the latest flop of the bank. Every gate is listed in\
+      $mode mode and the bank delay from the CLK pin to the latest flop of the bank. Every gate is listed in\
       [file tail $gates_path]."
     emit $report ""
     emit $report [format "%-20s %6s %8s %8s %8s" value count "min ns" "med ns" "max ns"]
@@ -924,7 +930,7 @@ foreach clock $clocks {
 
 # Every inferred gate, tightest first
 set handle [open $gates_path w]
-puts $handle "Inferred clock gates of gusty_tof, func mode, slow corner, layout $::env(TREE_DEF)"
+puts $handle "Inferred clock gates of gusty_tof, $mode mode, slow corner, layout $::env(TREE_DEF)"
 puts $handle ""
 puts $handle "Arrivals are insertion delays at the gate's CLK pin and at the latest flop of its bank, and the\
   bank delay is their difference. The slack is the setup slack at the GATE pin, and the margin is the slack\
