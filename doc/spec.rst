@@ -648,14 +648,23 @@ Skew bounds come from the hold and setup budgets, in slow-corner skew as
 pins at 0.35 ns for clk, inside the hold budget of 0.30 to 0.50 ns: 1.1's
 ungated tree reached 0.21 ns, and a gate and a leaf buffer at one level
 differ by about 0.1 ns. hclk keeps 0.35 ns and smp_clk 0.50 ns, both within
-the budget. The check fails on a clock above its bound and on a clock net of
-more than eight loads. A bound that a run misses is recorded as missed, not
-raised. Release 1.2 had raised clk's bound to 0.70 ns to fit its 0.62 ns
+the budget. In shift mode scan_clk clocks all three trees through the test
+clock muxes, and `make clock-tree-shift` bounds its skew over every flop and
+macro clock pin at 0.50 ns, the hold budget itself: each tree is balanced on
+its own, and at 25 MHz setup does not bind. The check fails on a clock
+above its bound and on a clock net of more than eight loads. A bound that a
+run misses is recorded as missed, not raised. Release 1.2 had raised clk's bound to 0.70 ns to fit its 0.62 ns
 (runs 029 and 031).
 
-Hold at both corners is met by the hold repair after the tree, at global
-route and after routing, each with a margin of 0.10 ns. Most hold cells
-serve the SRAM inputs (run 031).
+Hold at both corners is met by the hold repair after the tree and at global
+route, with a margin of 0.10 ns on estimated wires, and by the ECO on the
+routed layout's extracted wires, with a margin of 0.05 ns and of 0.09 ns at
+the SRAM inputs, since sign-off reads the wires 12% lighter at the fast
+corner than that extraction and the SRAM inputs ask for the most hold. Most
+hold cells serve the SRAM inputs (runs 031 and 033). The ECO also gives each
+driver whose edge is slower than 0.5 ns on a clk path within 1.7 ns of its
+extracted slack the next drive strength, for the same reason at the slow
+corner, where sign-off reads wires 12% heavier.
 
 5.5 Power targets of release 1.2
 -------------------------------------------------------------------------------
@@ -679,6 +688,36 @@ idle            1.036 mW   0.917 mW   1.036 mW   1.255 mW   1.116 mW   -11.1%
 With wires, idle is 7.7% and partial load 35.4% of full load. 96.5% of the
 flops are behind a unit gate, 2,080 of them also behind an inferred gate, and
 every SRAM enable is a write or a read.
+
+5.6 Clock tree targets of release 1.3
+-------------------------------------------------------------------------------
+
+Release 1.3 must hold clk's skew over all flops and macro clock pins to the
+bound of section 5.4 (0.35 ns), need fewer hold cells than release 1.2's
+1,195 after the tree and after routing, keep setup and hold slack in both
+modes at least at 1.2's (+0.984 and +0.095 ns), and keep standard-cell power
+with wires at or below 1.2's in each workload, with every figure of section
+5 still met. Timing is read at the slow corner on extracted parasitics,
+power at the typical corner with wires and decap leakage. The table gives
+both releases (runs 030 and 033).
+
+====================================  ============  ============  ============
+figure                                1.2           1.3           limit
+====================================  ============  ============  ============
+clk skew                              0.616 ns      0.243 ns      0.35 ns
+hold cells, tree and routing          1,195         1,183         below 1,195
+hold cells, all stages                1,502         1,373
+setup slack                           +0.984 ns     +1.003 ns     +0.984 ns
+hold slack                            +0.095 ns     +0.099 ns     +0.095 ns
+full load                             14.581 mW     14.540 mW     14.581 mW
+partial load                          5.166 mW      5.096 mW      5.166 mW
+idle                                  1.116 mW      1.044 mW      1.116 mW
+====================================  ============  ============  ============
+
+By endpoint kind the hold cells of 1.3 serve SRAM inputs (1,005 against
+836), scan links (60 against 225), crossings in shift (18 against 16) and
+other paths (290 against 425). The SRAM inputs take more since the ECO aims
+their hold 0.04 ns higher than the other endpoints' (section 5.4, run 033).
 
 6 Test
 ===============================================================================
