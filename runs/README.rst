@@ -92,4 +92,7 @@ run    date        commit   stage         WNS ns   TNS ns  hold    overflow  DRC
 032    2026-12-21  de20952  trials        n/a      n/a     n/a     n/a       n/a    n/a         tree trials on 1.2's placement: gates as
                                                                                                 leaves, wide roots resized, a balancing
                                                                                                 stage: skew 0.621 to 0.260 ns routed
+033    2026-12-22  b0ca64b  release       +1.003   0.000   +0.099  0         0      617,072     release candidate 1.3: open on mutants
+                                                                                                alone, FAIL on it at --release; skew
+                                                                                                0.243 ns, 1,373 hold cells, power below 1.2
 =====  ==========  =======  ============  =======  ======  ======  ========  =====  ==========  ==========================================
