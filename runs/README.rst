@@ -95,4 +95,7 @@ run    date        commit   stage         WNS ns   TNS ns  hold    overflow  DRC
 033    2026-12-22  b0ca64b  release       +1.003   0.000   +0.099  0         0      617,072     release candidate 1.3: open on mutants
                                                                                                 alone, FAIL on it at --release; skew
                                                                                                 0.243 ns, 1,373 hold cells, power below 1.2
+034    2026-12-22  b0ca64b  analysis      +1.003   0.000   +0.099  0         0      617,072     1.3 before changes: ECO reads +0.282 on
+                                                                                                merged constraints, cut resistance at a
+                                                                                                tenth, router's timer 14 to 20 ps low
 =====  ==========  =======  ============  =======  ======  ======  ========  =====  ==========  ==========================================
