@@ -15,9 +15,10 @@ TOOL_VERSIONS := gatesyn --version; laypnr -version
 # and the bound keeps the port registers near their mean arrival. A detailed
 # route that has not converged after 40 minutes stops with its violations.
 # The clock tree step marks the inferred gates as leaves of the tree through
-# a hook.
+# a hook. Hold repair pads no end that already meets its aim, which added
+# 208 cells for two missed ends in the first routed trial of 1.4.
 LAYOUT_OPTIONS := CTS_EXTRA_ARGS="-max_skew 0.20" DROUTE_EXTRA_ARGS="-droute_time_limit 2400" \
-                  CTS_LEAF_GATES_TCL=tools/cts_leaf_gates.tcl
+                  CTS_LEAF_GATES_TCL=tools/cts_leaf_gates.tcl HOLD_REPAIR_ARGS="-hold_missed_only"
 
 # Hooks that the layout steps source, whose content the stages track
 LAYOUT_HOOKS := tools/cts_leaf_gates.tcl
