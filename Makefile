@@ -138,7 +138,7 @@ eco:          $(LAYOUT_DIR)/6_eco.odb
 finish:       $(FINAL_DIR)/gusty_tof.def $(FINAL_DIR)/gusty_tof.png
 gds:          $(FINAL_DIR)/gusty_tof.gds
 
-$(LAYOUT_DIR)/3_cts.sha256: $(LAYOUT_DIR)/2_3_place_detail.odb flow/cts.tcl flow/clock_balance.tcl $(LAYOUT_HOOKS) $(LAYOUT_DEPS) FORCE
+$(LAYOUT_DIR)/3_cts.sha256: $(LAYOUT_DIR)/2_3_place_detail.odb flow/cts.tcl flow/clock_balance.tcl flow/sram_clock.tcl flow/wire_rc.tcl $(LAYOUT_HOOKS) $(LAYOUT_DEPS) FORCE
 	$(call stamp,$(LAYOUT_OPTIONS))
 
 $(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/3_cts.sha256
@@ -146,11 +146,11 @@ $(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/3_cts.sha256
 	  $(LAYOUT) flow/cts.tcl,clock tree,$(basename $@).log)
 	@grep -E "^(worst slack|tns)" $(basename $@).log | tail -n 4
 
-$(LAYOUT_DIR)/4_route_global.sha256: $(LAYOUT_DIR)/3_cts.odb flow/route_global.tcl $(LAYOUT_DEPS) FORCE
-	$(call stamp)
+$(LAYOUT_DIR)/4_route_global.sha256: $(LAYOUT_DIR)/3_cts.odb flow/route_global.tcl flow/wire_rc.tcl $(LAYOUT_DEPS) FORCE
+	$(call stamp,$(LAYOUT_OPTIONS))
 
 $(LAYOUT_DIR)/4_route_global.odb: $(LAYOUT_DIR)/4_route_global.sha256
-	$(call run,$(LAYOUT_ENV) LAYOUT_IN=$(LAYOUT_DIR)/3_cts.odb LAYOUT_OUT=$(basename $@) \
+	$(call run,$(LAYOUT_ENV) $(LAYOUT_OPTIONS) LAYOUT_IN=$(LAYOUT_DIR)/3_cts.odb LAYOUT_OUT=$(basename $@) \
 	  $(LAYOUT) flow/route_global.tcl,global route,$(basename $@).log)
 	@grep -E "^(worst slack|tns)|GRT-9011" $(basename $@).log | tail -n 5
 
@@ -162,13 +162,36 @@ $(LAYOUT_DIR)/5_route_detail.odb: $(LAYOUT_DIR)/5_route_detail.sha256
 	  $(LAYOUT) flow/route_detail.tcl,detailed route,$(basename $@).log)
 	@grep -E "DRT-0199" $(basename $@).log | tail -n 1
 
-$(LAYOUT_DIR)/6_eco.sha256: $(LAYOUT_DIR)/5_route_detail.odb flow/eco.tcl $(LAYOUT_DEPS) FORCE
+$(LAYOUT_DIR)/6_eco.sha256: $(LAYOUT_DIR)/5_route_detail.odb flow/eco.tcl flow/extract.tcl flow/wire_rc.tcl $(LAYOUT_DEPS) FORCE
 	$(call stamp,$(LAYOUT_OPTIONS))
 
+# Each mode is repaired in a session of its own, on its own constraints and
+# on parasitics extracted as sign-off extracts them (spec 5.4)
+ECO_MODE_RUN = $(LAYOUT_ENV) $(LAYOUT_OPTIONS) OPENROAD="$(OPENROAD)" SDC_FILE=constraints/$(1).sdc ECO_MODE=$(1) \
+               LAYOUT_IN=$(2) LAYOUT_OUT=$(3) $(LAYOUT) flow/eco.tcl
+
 $(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/6_eco.sha256
-	$(call run,$(LAYOUT_ENV) $(LAYOUT_OPTIONS) LAYOUT_IN=$(LAYOUT_DIR)/5_route_detail.odb LAYOUT_OUT=$(basename $@) \
-	  $(LAYOUT) flow/eco.tcl,timing repair on extracted wires,$(basename $@).log)
+	$(call run,$(call ECO_MODE_RUN,func,$(LAYOUT_DIR)/5_route_detail.odb,$(LAYOUT_DIR)/6_eco_func),timing repair in func mode,$(LAYOUT_DIR)/6_eco_func.log)
+	@grep -E "^(routed|after repair):" $(LAYOUT_DIR)/6_eco_func.log
+	$(call run,$(call ECO_MODE_RUN,shift,$(LAYOUT_DIR)/6_eco_func.odb,$(basename $@)),timing repair in shift mode,$(basename $@).log)
 	@grep -E "^(routed|after repair):" $(basename $@).log
+	@$(MAKE) --no-print-directory eco-timing
+
+# The repair's own timer reads setup 14 to 20 ps under sign-off's on the same
+# parasitics (run 034), so the ECO's figures come from the open timer, each
+# mode and corner in a session of its own on the ECO's last extraction
+ECO_TIMING_DIR := $(REPORT_DIR)/eco_timing
+
+.PHONY: eco-timing
+eco-timing:
+	@mkdir -p $(ECO_TIMING_DIR)
+	@for view in func:slow func:fast shift:slow shift:fast; do \
+	  mode=$${view%%:*}; corner=$${view#*:}; out=$(ECO_TIMING_DIR)/$${mode}_$$corner.txt; \
+	  TIMING_DEF=$(LAYOUT_DIR)/6_eco.def TIMING_SPEF=$(LAYOUT_DIR)/6_eco_$$corner.spef TIMING_SDC=constraints/$$mode.sdc \
+	    TIMING_CORNER=$$corner TIMING_MODE=$$mode TIMING_THREADS=$(THREADS) TIMING_OUT=$$out \
+	    $(OPENROAD) -no_init -exit scripts/timing_view.tcl > $$out.log 2>&1 || { tail -n 5 $$out.log; exit 1; }; \
+	  grep -E "^worst" $$out | sed "s/^/ECO $$mode $$corner: /"; \
+	done
 
 $(LAYOUT_DIR)/7_finish.sha256: $(LAYOUT_DIR)/6_eco.odb flow/finish.tcl $(LAYOUT_DEPS) FORCE
 	$(call stamp)
@@ -243,7 +266,7 @@ handoff: $(FINAL_DIR)/gusty_tof.gds flow/views.tcl
 	@for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
 	  log=$(LAYOUT_DIR)/views_$${mode}_$$corner.log; \
 	  echo "views, $$mode at $$corner: $$log"; \
-	  $(LAYOUT_ENV) VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEWS_DIR=$(HANDOFF_DIR) \
+	  $(LAYOUT_ENV) OPENROAD="$(OPENROAD)" VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEWS_DIR=$(HANDOFF_DIR) \
 	    LAYOUT_IN=$(FINAL_DIR)/gusty_tof.odb $(LAYOUT) flow/views.tcl > $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \
 	  test -s $(HANDOFF_DIR)/gusty_tof_$${mode}_$$corner.lib || { echo "no model written, see $$log"; exit 1; }; \
 	done; done
@@ -268,6 +291,7 @@ signoff: $(FINAL_DIR)/gusty_tof.gds $(FINAL_DIR)/gusty_tof.png
 	@test "$(FINAL_DIR)" = build/final || { echo "sign-off reads build/final: run it with BUILD=build"; exit 1; }
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/gusty_tof.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory timing-compare || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory own-checks || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory scan-shift || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory mutant-proofs || touch $(SIGNOFF_FAILED)
@@ -317,6 +341,8 @@ clean:
 # marked as estimates.
 CHECK_DEF     ?= $(firstword $(wildcard $(BUILD)/final/gusty_tof.def) $(LAYOUT_DIR)/2_3_place_detail.def)
 CHECK_SPEF    ?=
+CHECK_SPEF_FAST ?=
+SRAM_SCHEDULE ?= flow/sram_schedule.tcl
 CHECK_NETLIST ?= $(SYNTH_DIR)/gusty_tof.v
 CHECK_DIR     := $(BUILD)/checks
 
@@ -355,7 +381,8 @@ CLOCK_POWER ?= $(if $(wildcard $(CHECK_DIR)/power/idle.instances.txt),$(CHECK_DI
 
 clock-tree:
 	@mkdir -p $(REPORT_DIR)
-	TREE_DEF=$(CHECK_DEF) TREE_SPEF="$(CHECK_SPEF)" TREE_POWER="$(CLOCK_POWER)" TREE_REPORT=$(REPORT_DIR)/clock_tree.txt \
+	TREE_DEF=$(CHECK_DEF) TREE_SPEF="$(CHECK_SPEF)" TREE_SPEF_FAST="$(CHECK_SPEF_FAST)" TREE_SCHEDULE=$(SRAM_SCHEDULE) \
+	  TREE_POWER="$(CLOCK_POWER)" TREE_REPORT=$(REPORT_DIR)/clock_tree.txt \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/clock_tree.tcl
 
 # The same in shift mode, where scan_clk clocks all three trees through the
@@ -363,7 +390,8 @@ clock-tree:
 .PHONY: clock-tree-shift
 clock-tree-shift:
 	@mkdir -p $(REPORT_DIR)
-	TREE_MODE=shift TREE_DEF=$(CHECK_DEF) TREE_SPEF="$(CHECK_SPEF)" TREE_POWER= TREE_REPORT=$(REPORT_DIR)/clock_tree_shift.txt \
+	TREE_MODE=shift TREE_DEF=$(CHECK_DEF) TREE_SPEF="$(CHECK_SPEF)" TREE_SPEF_FAST="$(CHECK_SPEF_FAST)" \
+	  TREE_SCHEDULE=$(SRAM_SCHEDULE) TREE_POWER= TREE_REPORT=$(REPORT_DIR)/clock_tree_shift.txt \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/clock_tree.tcl
 
 # Hold repair cells of the routed layout by the stage that added them, their
@@ -418,7 +446,47 @@ mutant-proofs:
 # Each check must reject a missing or bad input
 own-checks-inputs:
 	WORK=$(CHECK_DIR)/bad_inputs SIMULATOR="$(GATE_SIM)" BENCH_SIMULATOR="$(BENCH_SIM)" OPENROAD="$(OPENROAD)" \
-	  CTS_DEF=$(LAYOUT_DIR)/3_cts.def bash tests/ownchecks/bad_inputs.sh
+	  CTS_DEF=$(LAYOUT_DIR)/3_cts.def FINAL_DEF=$(FINAL_DIR)/gusty_tof.def bash tests/ownchecks/bad_inputs.sh
+
+# ----------------------------------------------------------------------------
+# Timing correlation
+# ----------------------------------------------------------------------------
+
+# The ECO's figures of each mode and corner against sign-off's, timed again
+# from sign-off's own parasitics and constraints on the final DEF. The
+# sign-off view must reproduce sign-off's figures within 1 ps, and the ECO
+# must agree with it within TIMING_LIMIT_PS.
+TIMING_DIR      ?= $(BUILD)/timing_compare
+TIMING_SIGNOFF  ?= $(BUILD)/signoff/gusty_tof
+TIMING_LIMIT_PS ?= 10
+TIMING_CORNERS  := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+
+.PHONY: timing-compare timing-compare-inputs
+
+timing-compare:
+	@for input in $(FINAL_DIR)/gusty_tof.def $(TIMING_SIGNOFF)/report.json; do \
+	  test -r $$input || { echo "FAIL  timing-compare  no $$input"; exit 1; }; done
+	@mkdir -p $(TIMING_DIR) $(REPORT_DIR)
+	@status=0; for pair in $(TIMING_CORNERS); do \
+	  corner=$${pair%%:*}; full=$${pair#*:}; \
+	  for mode in func shift; do \
+	    eco=$(ECO_TIMING_DIR)/$${mode}_$$corner.txt; signoff=$(TIMING_DIR)/signoff_$${mode}_$$corner.txt; \
+	    test -r $$eco || { echo "FAIL  timing-compare  no $$eco (make eco-timing)"; exit 1; }; \
+	    echo "timing view, sign-off $$mode at $$corner: $$signoff"; \
+	    TIMING_DEF=$(FINAL_DIR)/gusty_tof.def TIMING_SPEF=$(TIMING_SIGNOFF)/parasitics/$$full.spef \
+	      TIMING_SPEF_SCOPE=corner TIMING_SDC=$(TIMING_SIGNOFF)/timing/$$mode/$$full/effective.sdc \
+	      TIMING_SDC_CAP_UNIT=fF TIMING_CORNER=$$corner TIMING_MODE=$$mode TIMING_THREADS=$(THREADS) TIMING_OUT=$$signoff \
+	      $(OPENROAD) -no_init -exit scripts/timing_view.tcl > $$signoff.log 2>&1 || { tail -n 5 $$signoff.log; exit 1; }; \
+	    python3 scripts/timing_compare.py --flow $$eco --signoff $$signoff --report $(TIMING_SIGNOFF)/report.json \
+	      --limit-ps $(TIMING_LIMIT_PS) --out $(REPORT_DIR)/timing_compare_$${mode}_$$corner.txt | grep -E "^(PASS|FAIL)" || status=1; \
+	  done; \
+	done; exit $$status
+
+# Each bad view and comparison must be rejected
+timing-compare-inputs:
+	WORK=$(CHECK_DIR)/timing_compare_bad TIMING_BUILD=$(BUILD) TIMING_FLOW_DB=$(LAYOUT_DIR)/6_eco.odb \
+	  TIMING_FLOW_SPEF=$(LAYOUT_DIR)/6_eco_slow.spef THREADS=$(THREADS) OPENROAD="$(OPENROAD)" ROUTER="$(LAYOUT)" \
+	  bash tests/ownchecks/timing_compare_bad.sh
 
 # ----------------------------------------------------------------------------
 # Memory BIST

@@ -4,6 +4,9 @@
 
 source flow/setup.tcl
 
+# Options of the router's own for hold repair come from the environment
+set hold_args [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : ""}]
+
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -127,6 +130,14 @@ puts [format "clock tree: %d inferred gates, %d as leaves, %d wide banks, %d ban
 # median arrival a level up or down the tree (spec 5.4).
 source flow/clock_balance.tcl
 
+# The builder and the balancing stage keep the platform's wire estimates,
+# which balanced the routed tree of release 1.3 to 0.24 ns. The SRAM branches
+# and the repair below take the calibrated ones.
+source flow/wire_rc.tcl
+
+# The SRAM clock pins are scheduled early (spec 5.4.1) on branches of their own.
+source flow/sram_clock.tcl
+
 # ----------------------------------------------------------------------------
 # Timing on propagated clocks
 # ----------------------------------------------------------------------------
@@ -143,11 +154,12 @@ report_clock_skew -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# The SRAM inputs ask for up to 0.8 ns of hold. A margin of 0.1 ns keeps
-# them met once routed wires replace the estimates.
+# Hold aims at the release's target of 0.05 ns beyond the uncertainty on
+# calibrated estimates (spec 5.4.3); the repair on extracted wires takes what
+# routing leaves.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold  -hold_margin  0.10
+repair_timing -hold  -hold_margin  0.05 {*}$hold_args
 
 # A clock net that the tree builder skipped still drives all its registers
 # from the mux, so every net is held to the fanout limit here.

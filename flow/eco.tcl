@@ -1,135 +1,161 @@
 # ----------------------------------------------------------------------------
-# eco.tcl   timing repair on extracted parasitics of the routed layout
+# eco.tcl   timing repair of one mode on sign-off's parasitics
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
 
+# Options of the router's own for hold repair come from the environment
+set hold_args [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : ""}]
+source flow/wire_rc.tcl
+
 set_propagated_clock [all_clocks]
 
+set mode    $::env(ECO_MODE)
 set reports $::env(REPORT_DIR)
-set rules   $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set spef    $::env(LAYOUT_OUT).spef
+set work    $::env(LAYOUT_OUT)_parasitics
+file mkdir $work
 
-# Extraction with the kit's nominal rules. Sign-off scales their capacitance
-# by 1.12 at the slow corner and 0.88 at the fast one, which the margins of
-# the repair below cover. Slew and capacitance misses are counted but do not
-# call for a round, because those left after routing sit at the pad pins,
-# which face the board's load and its driver.
-proc extract_and_report {rules spef label} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules
-  write_spef $spef
-  read_spef $spef
+# Aims of spec 5.4.3: hold 0.05 ns beyond the hold uncertainty at both corners,
+# and a picosecond for the difference of the repair's timer and sign-off's
+# on hold (0.3 ps, run 034); setup on clk at least the 1.3 release's slack
+set hold_aim  0.051
+set setup_aim 1.01
 
-  set setup [sta::worst_slack -max]
-  set hold  [sta::worst_slack -min]
-  set slews [sta::max_slew_violation_count]
-  set caps  [sta::max_capacitance_violation_count]
-  puts [format "%s: setup %.3f ns, hold %.3f ns, slew violations %d, capacitance violations %d" \
-    $label $setup $hold $slews $caps]
-  return [expr {$setup < 0.05 || $hold < 0.02}]
+# ----------------------------------------------------------------------------
+# Parasitics as sign-off extracts them
+# ----------------------------------------------------------------------------
+
+# One extraction with the kit's rules and the LEF's cut resistances, and a
+# copy for each corner with its capacitance factor (spec 5.4.2). Each corner
+# reads its own file.
+array set cap_factor {slow 1.12 fast 0.88}
+
+proc extract_corners {label} {
+  global work cap_factor
+  set def  $work/$label.def
+  set spef $work/$label.spef
+  write_def $def
+  exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef $::env(OPENROAD) -no_init -exit -threads $::env(NUM_THREADS) \
+    flow/extract.tcl > $work/$label.extract.log 2>@1
+  foreach corner {slow fast} {
+    set in  [open $spef r]
+    set out [open $work/${label}_$corner.spef w]
+    set scaled 0
+    while {[gets $in line] >= 0} {
+      if {!$scaled && [string match {\*C_UNIT *} $line]} {
+        if {$line ne "*C_UNIT 1 PF"} {
+          error "unexpected capacitance unit in $spef: $line"
+        }
+        set line "*C_UNIT $cap_factor($corner) PF"
+        set scaled 1
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    if {!$scaled} {
+      error "no capacitance unit in $spef"
+    }
+    read_spef -corner $corner $work/${label}_$corner.spef
+  }
+}
+
+proc report_corners {label} {
+  global mode
+  foreach corner {slow fast} {
+    puts [format "%s: %s %s setup %.3f ns, hold %.3f ns" $label $mode $corner \
+      [corner_worst $corner max] [corner_worst $corner min]]
+  }
+  puts [format "%s: slew violations %d, capacitance violations %d" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+proc corner_worst {corner kind} {
+  set path [find_timing_paths -corner $corner -path_delay $kind -group_path_count 1 -sort_by_slack]
+  if {[llength $path] == 0} {
+    error "no timed path at the $corner corner"
+  }
+  return [get_property [lindex $path 0] slack]
 }
 
 # ----------------------------------------------------------------------------
 # Routed timing
 # ----------------------------------------------------------------------------
 
-set needs_repair [extract_and_report $rules $spef "routed"]
-report_checks -path_delay max -group_path_count 5 -digits 3 > $reports/eco_setup_before.txt
-report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/eco_hold_before.txt
+extract_corners routed
+report_corners routed
+foreach corner {slow fast} {
+  report_checks -corner $corner -path_delay max -group_path_count 5 -digits 3 > $reports/eco_${mode}_setup_${corner}_before.txt
+  report_checks -corner $corner -path_delay min -group_path_count 5 -digits 3 > $reports/eco_${mode}_hold_${corner}_before.txt
+}
 
-# The latest paths of clk lose their slow edges. Sign-off reads wires 12%
-# heavier at the slow corner than this extraction, which costs most where a
-# weak driver faces a long wire: the pkt_ctrl path that sign-off found
-# latest (0.95 ns) reads 1.58 ns here. Each driver with an edge slower than
-# eco_slew on a clk path within eco_slack takes the next drive strength that
-# the library has.
-set eco_slack 1.70
-set eco_slew  0.50
-set upsized   {}
-foreach path [find_timing_paths -path_delay max -path_group clk -group_path_count 2000 -endpoint_path_count 1 \
-                -sort_by_slack -slack_max $eco_slack] {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < $eco_slew} {
-      continue
-    }
-    set cell [get_cells -of_objects $pin]
-    set name [get_full_name $cell]
-    if {[lsearch -exact $upsized $name] >= 0 || ![regexp {^(sg13g2_\w+_)(\d+)$} [get_property $cell ref_name] -> base drive]} {
-      continue
-    }
-    foreach stronger {2 4 8} {
-      if {$stronger > $drive && [get_lib_cells -quiet */${base}$stronger] ne ""} {
-        lappend upsized $name ${base}$stronger
-        break
-      }
+proc hold_missed {} {
+  global hold_aim
+  foreach corner {slow fast} {
+    if {[corner_worst $corner min] < $hold_aim} {
+      return 1
     }
   }
-}
-puts "slow edges on late clk paths: [expr {[llength $upsized] / 2}] drivers to upsize"
-if {[llength $upsized] > 0} {
-  set needs_repair 1
+  return 0
 }
 
-# Sign-off reads wires 12% lighter at the fast corner, which costs most on
-# the SRAM inputs, whose hold is longest: their repair aims eco_sram_hold
-# higher, by a larger hold uncertainty at the SRAM clock pins for the
-# repair alone.
-set eco_sram_hold   0.04
-set sram_clock_pins [get_pins -quiet {*/A_CLK */A_BIST_CLK}]
-if {[llength $sram_clock_pins] == 0} {
-  error "no SRAM clock pins"
+set final routed
+set needs_repair [hold_missed]
+foreach corner {slow fast} {
+  if {[corner_worst $corner max] < $setup_aim} {
+    set needs_repair 1
+  }
 }
 
 # ----------------------------------------------------------------------------
-# Repair round
+# Repair rounds
 # ----------------------------------------------------------------------------
 
 # The router keeps the wires of every net that the repair leaves alone and
-# routes the changed nets again from their new guides.
-if {$needs_repair} {
+# routes the changed nets again from their new guides. Detailed routes of
+# the new nets can leave an end a picosecond under its hold aim, so a round
+# follows while hold misses on the new extraction, three at most.
+set tool_args [expr {[info exists ::env(DROUTE_EXTRA_ARGS)] ? $::env(DROUTE_EXTRA_ARGS) : ""}]
+set round 0
+while {$needs_repair && $round < 3} {
+  incr round
   global_route -start_incremental
-  foreach {name master} $upsized {
-    replace_cell [get_cells $name] $master
-  }
   repair_design -slew_margin 5 -cap_margin 5
-  repair_timing -setup -setup_margin 0.10
-  set_clock_uncertainty -hold [expr {0.05 + $eco_sram_hold}] $sram_clock_pins
-  repair_timing -hold  -hold_margin  0.05
-  set_clock_uncertainty -hold 0.05 $sram_clock_pins
+  repair_timing -setup -setup_margin $setup_aim
+  repair_timing -hold  -hold_margin  $hold_aim {*}$hold_args
   detailed_placement
   global_route -end_incremental
 
-  set tool_args [expr {[info exists ::env(DROUTE_EXTRA_ARGS)] ? $::env(DROUTE_EXTRA_ARGS) : ""}]
   detailed_route \
     -bottom_routing_layer Metal2 \
     -top_routing_layer    Metal5 \
-    -output_drc           $reports/eco_drc.rpt \
+    -output_drc           $reports/eco_${mode}_drc.rpt \
     -verbose              1 \
     {*}$tool_args
 
-  extract_and_report $rules $spef "after repair"
+  set final round$round
+  extract_corners $final
+  report_corners "after repair"
+  puts "after repair: round $round"
+  set needs_repair [hold_missed]
 }
 
-check_antennas -report_file $reports/eco_antennas.rpt
+check_antennas -report_file $reports/eco_${mode}_antennas.rpt
 
 set result $::env(LAYOUT_OUT)
 write_db  $result.odb
 write_def $result.def
+foreach corner {slow fast} {
+  file copy -force $work/${final}_$corner.spef ${result}_$corner.spef
+}
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
 report_design_area
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -max -digits 3
-report_tns -min -digits 3
-
 foreach corner {slow fast} {
-  report_checks -corner $corner -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/eco_setup_$corner.txt
-  report_checks -corner $corner -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/eco_hold_$corner.txt
+  report_checks -corner $corner -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/eco_${mode}_setup_$corner.txt
+  report_checks -corner $corner -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/eco_${mode}_hold_$corner.txt
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_${mode}_electrical.txt

@@ -4,6 +4,9 @@
 
 source flow/setup.tcl
 
+# Options of the router's own for hold repair come from the environment
+set hold_args [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : ""}]
+
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
@@ -17,7 +20,7 @@ set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+source flow/wire_rc.tcl
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -41,7 +44,7 @@ report_worst_slack -min -digits 3
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold  -hold_margin  0.10
+repair_timing -hold  -hold_margin  0.05 {*}$hold_args
 detailed_placement
 global_route -end_incremental
 

@@ -49,12 +49,33 @@ read_db $::env(LAYOUT_IN)
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# Extraction with the kit's nominal rules, once for all corners
+# Extraction as sign-off extracts, once for all corners and in the open
+# timer's session (spec 5.4.2), and a copy for this corner with its
+# capacitance factor
 set spef $views/gusty_tof.spef
 if {![file exists $spef]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  write_spef $spef
+  exec env EXTRACT_DEF=[file rootname $::env(LAYOUT_IN)].def EXTRACT_SPEF=$spef \
+    $::env(OPENROAD) -no_init -exit -threads $::env(NUM_THREADS) flow/extract.tcl >@ stdout 2>@ stderr
+}
+array set cap_factor {slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.88}
+set corner_spef [file rootname $::env(LAYOUT_IN)]_$corner.spef
+set in  [open $spef r]
+set out [open $corner_spef w]
+set scaled 0
+while {[gets $in line] >= 0} {
+  if {!$scaled && [string match {\*C_UNIT *} $line]} {
+    if {$line ne "*C_UNIT 1 PF"} {
+      error "unexpected capacitance unit in $spef: $line"
+    }
+    set line "*C_UNIT $cap_factor($corner) PF"
+    set scaled 1
+  }
+  puts $out $line
+}
+close $in
+close $out
+if {!$scaled} {
+  error "no capacitance unit in $spef"
 }
 
 # ----------------------------------------------------------------------------
@@ -73,7 +94,7 @@ proc set_driving_cell {args} {
 
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef $spef
+read_spef $corner_spef
 
 write_timing_model -library_name gusty_tof_${mode}_$corner -cell_name gusty_tof \
   $views/gusty_tof_${mode}_$corner.lib
