@@ -41,6 +41,28 @@ if {![info exists ::env(TREE_REPORT)] || $::env(TREE_REPORT) eq ""} {
   fail "no report file in TREE_REPORT"
 }
 
+# The fast corner takes its own parasitics where TREE_SPEF_FAST names them,
+# else those of TREE_SPEF unscaled
+set spef(slow) [expr {[info exists ::env(TREE_SPEF)] ? $::env(TREE_SPEF) : ""}]
+set spef(fast) [expr {[info exists ::env(TREE_SPEF_FAST)] ? $::env(TREE_SPEF_FAST) : ""}]
+foreach {corner variable} {slow TREE_SPEF fast TREE_SPEF_FAST} {
+  if {$spef($corner) ne "" && ![file readable $spef($corner)]} {
+    fail "no readable parasitics $spef($corner) in $variable"
+  }
+}
+if {$spef(fast) ne "" && $spef(slow) eq ""} {
+  fail "parasitics in TREE_SPEF_FAST need those of the slow corner in TREE_SPEF"
+}
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+set schedule $root/flow/sram_schedule.tcl
+if {[info exists ::env(TREE_SCHEDULE)] && $::env(TREE_SCHEDULE) ne ""} {
+  set schedule $::env(TREE_SCHEDULE)
+}
+if {![file readable $schedule]} {
+  fail "no readable SRAM clock schedule $schedule"
+}
+
 set power_dir ""
 if {[info exists ::env(TREE_POWER)] && $::env(TREE_POWER) ne ""} {
   set power_dir $::env(TREE_POWER)
@@ -51,13 +73,21 @@ if {[info exists ::env(TREE_POWER)] && $::env(TREE_POWER) ne ""} {
   }
 }
 
-# ---- Views, slow corner ----------------------------------------------------
+# ---- Views -----------------------------------------------------------------
 
-define_corners slow
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+set corners {slow fast}
+set libraries(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                          $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+set libraries(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                          $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
 foreach macro $macros {
-  read_liberty -corner slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+  lappend libraries(slow) $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+  lappend libraries(fast) $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+foreach corner $corners {
+  foreach library $libraries($corner) {
+    read_liberty $library
+  }
 }
 
 read_lef $platform/lef/sg13g2_tech.lef
@@ -76,13 +106,68 @@ if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
   fail "no design in $::env(TREE_DEF)"
 }
 
+# ---- SRAM clock schedule ---------------------------------------------------
+
+# The schedule is evaluated in a safe interpreter, so that it can set its
+# arrays and do nothing else
+set handle [open $schedule]
+set text [read $handle]
+close $handle
+set reader [interp create -safe]
+if {[catch {$reader eval $text} message]} {
+  fail "cannot read the SRAM clock schedule $schedule: $message"
+}
+
+proc scheduled {reader name} {
+  if {![$reader eval [list info exists $name]]} {
+    return ""
+  }
+  set value [$reader eval [list set $name]]
+  if {![string is double -strict $value]} {
+    fail "$name is $value in the SRAM clock schedule, not a time in ns"
+  }
+  return $value
+}
+
+foreach corner $corners {
+  set tolerance($corner) [scheduled $reader sram_tolerance($corner)]
+  if {$tolerance($corner) eq "" || $tolerance($corner) < 0} {
+    fail "the SRAM clock schedule $schedule has no tolerance at the $corner corner"
+  }
+}
+
+set srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {$master ni $macros} {
+    fail "macro [$inst getName] is a $master, which has no views here"
+  }
+  lappend srams [list [$inst getName] $master]
+  foreach corner $corners {
+    if {[info exists target($master,$corner)]} {
+      continue
+    }
+    set target($master,$corner) [scheduled $reader sram_offset($master,$corner)]
+    if {$target($master,$corner) eq ""} {
+      fail "the SRAM clock schedule $schedule has no $corner offset for $master"
+    }
+  }
+}
+interp delete $reader
+if {[llength $srams] == 0} {
+  fail "no SRAM in $::env(TREE_DEF)"
+}
+set srams [lsort -index 0 $srams]
+
 # The mode's constraints: func by default, shift where TREE_MODE says so
 set mode [expr {[info exists ::env(TREE_MODE)] && $::env(TREE_MODE) ne "" ? $::env(TREE_MODE) : "func"}]
 if {$mode ni {func shift}} {
   fail "no mode $mode"
 }
 read_sdc constraints/$mode.sdc
-source $platform/setRC.tcl
 
 # ---- Layout state ----------------------------------------------------------
 
@@ -151,10 +236,10 @@ foreach clock $clocks {
   set sinks($clock) {}
   set others($clock) {}
   set reached($clock) 0
-  set queue [lmap root $roots {list $root 0 "" 0 "" 0 pad}]
+  set queue [lmap root $roots {list $root 0 "" 0 "" 0 pad ""}]
   while {[llength $queue] > 0} {
     set queue [lassign $queue entry]
-    lassign $entry net level gate inverted bank hops driver
+    lassign $entry net level gate inverted bank hops driver mux
     set net_name [get_full_name $net]
     if {[info exists net_level($net_name)]} {
       fail "clock net $net_name is reached twice"
@@ -179,7 +264,7 @@ foreach clock $clocks {
       if {[info exists register_pin($name)] || $macro} {
         set leaf 1
         lappend sinks($clock) [list $pin $level $gate $inverted [expr {$macro ? "macro" : "flop"}] \
-          $bank $hops $driver]
+          $bank $hops $driver $mux]
         if {[info exists register_pin($name)]} {
           incr reached($clock)
         }
@@ -220,7 +305,8 @@ foreach clock $clocks {
       set next [get_nets -quiet -of_objects $output]
       if {$next ne ""} {
         lappend queue [list $next [expr {$level + 1}] $below [expr {$inverted ^ ($kind eq "inverter")}] \
-          [expr {$kind eq "inferred" ? $cell_name : $bank}] [expr {$kind eq "inferred" ? 0 : $hops + 1}] $kind]
+          [expr {$kind eq "inferred" ? $cell_name : $bank}] [expr {$kind eq "inferred" ? 0 : $hops + 1}] $kind \
+          [expr {$kind eq "mux" ? $cell_name : $mux}]]
       }
     }
     lappend nets($clock) [list $net $net_name $level $fanout $leaf]
@@ -296,33 +382,93 @@ foreach clock $clocks {
 
 # ---- Parasitics ------------------------------------------------------------
 
-# Placement estimates skip the nets of ideal clocks, so the clocks are
-# propagated first. extract_parasitics alone leaves the timer without wire
-# parasitics, so the extracted set is written out and read back as SPEF.
-set_propagated_clock [all_clocks]
-if {[info exists ::env(TREE_SPEF)] && $::env(TREE_SPEF) ne ""} {
-  read_spef $::env(TREE_SPEF)
-  set parasitics "from $::env(TREE_SPEF)"
+# Extraction uses the kit's nominal rules. Each corner reads a copy with its
+# capacitance unit scaled, by 1.12 at the slow corner and 0.88 at the fast
+# one, as sign-off extracts them.
+array set cap_scale {slow 1.12 fast 0.88}
+
+proc scaled_spef {source target scale} {
+  set input [open $source]
+  set output [open $target w]
+  set found 0
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)\s*$} $line -> value unit]} {
+      puts $output "*C_UNIT [expr {$value * $scale}] $unit"
+      set found 1
+      break
+    }
+    puts $output $line
+  }
+  if {$found} {
+    fcopy $input $output
+  }
+  close $input
+  close $output
+  if {!$found} {
+    fail "no capacitance unit in the extracted $source"
+  }
+}
+
+foreach corner $corners {
+  set scene_spef($corner) {}
+}
+if {$spef(slow) ne ""} {
+  read_spef -name slow $spef(slow)
+  set scene_spef(slow) {-spef slow}
+  set parasitics(slow) "from $spef(slow)"
+  if {$spef(fast) ne ""} {
+    read_spef -name fast $spef(fast)
+    set scene_spef(fast) {-spef fast}
+    set parasitics(fast) "from $spef(fast)"
+  } else {
+    set scene_spef(fast) {-spef slow}
+    set parasitics(fast) "from $spef(slow), the slow corner's set, not scaled"
+  }
 } elseif {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   set extracted [file rootname $::env(TREE_REPORT)].spef
   write_spef $extracted
-  read_spef $extracted
+  foreach corner $corners {
+    scaled_spef $extracted $extracted.$corner $cap_scale($corner)
+    read_spef -name $corner $extracted.$corner
+    file delete $extracted.$corner
+    set scene_spef($corner) [list -spef $corner]
+    set parasitics($corner) "extracted, capacitance scaled by $cap_scale($corner)"
+  }
   file delete $extracted
-  set parasitics "extracted"
 } else {
+  foreach corner $corners {
+    set parasitics($corner) "estimated from placement, the same wire RC at both corners"
+  }
+}
+
+# The wire RC for placement estimates is kept per scene, so it is set once
+# the scenes exist
+foreach corner $corners {
+  define_scene $corner -liberty $libraries($corner) {*}$scene_spef($corner)
+}
+source $platform/setRC.tcl
+
+# Placement estimates skip the nets of ideal clocks, so the clocks are
+# propagated first
+set_propagated_clock [all_clocks]
+if {$spef(slow) eq "" && !$routed} {
   estimate_parasitics -placement
-  set parasitics "estimated from placement"
+}
+foreach corner $corners {
+  set command report_parasitic_annotation
+  if {$scene_spef($corner) ne ""} {
+    lappend command -name [lindex $scene_spef($corner) 1]
+  }
+  sta::with_output_to_variable annotation $command
+  if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]} {
+    fail "no count of unannotated drivers in: [string trim $annotation]"
+  }
+  append parasitics($corner) " ($unannotated drivers of the design unannotated)"
 }
 
-sta::with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]} {
-  fail "no count of unannotated drivers in: [string trim $annotation]"
-}
-append parasitics " ($unannotated drivers of the design unannotated)"
-
-set scene [sta::cmd_scene]
+set scene [sta::find_scene slow]
 set bare {}
 foreach clock $clocks {
   foreach entry $nets($clock) {
@@ -356,42 +502,81 @@ foreach clock $clocks {
 
 # ---- Insertion delay -------------------------------------------------------
 
+# The timer gives a pin's arrival as the worst over all corners. The
+# arrival at one corner is the worst of the paths whose tag names that
+# corner's scene, and the worst of those must be the timer's own figure.
+proc corner_arrival {pin edge corner} {
+  set name [get_full_name $pin],$edge
+  if {![info exists ::arrivals($name)]} {
+    set worst [get_property $pin arrival_max_$edge]
+    set ::arrivals($name) {}
+    if {[string is double -strict $worst] && abs($worst) < 1e6} {
+      set vertex [lindex [sta::Pin_vertices $pin] 0]
+      set paths [sta::Vertex_path_iterator $vertex $edge max]
+      array unset found
+      while {[sta::VertexPathIterator_has_next $paths]} {
+        set path [sta::VertexPathIterator_next $paths]
+        if {![regexp {^[0-9]+ (\S+) } [sta::Path_tag $path] -> scene] || $scene ni $::corners} {
+          fail "no corner in the tag [sta::Path_tag $path] at [get_full_name $pin]"
+        }
+        set arrival [expr {[sta::Path_arrival $path] * 1e9}]
+        if {![info exists found($scene)] || $arrival > $found($scene)} {
+          set found($scene) $arrival
+        }
+      }
+      sta::VertexPathIterator_finish $paths
+      set values [lmap {scene arrival} [array get found] {set arrival}]
+      if {[llength $values] == 0 || abs([tcl::mathfunc::max {*}$values] - $worst) > 1e-5} {
+        fail "the arrivals at [get_full_name $pin] by corner ([array get found]) miss the timer's $worst ns"
+      }
+      set ::arrivals($name) [array get found]
+    }
+  }
+  set by_corner [dict create {*}$::arrivals($name)]
+  return [expr {[dict exists $by_corner $corner] ? [dict get $by_corner $corner] : ""}]
+}
+
 # The late arrival of the edge that rises at the pin, less the time of the
 # source edge, derates included. Pins behind an odd number of inverters take
 # the falling source edge.
-proc insertion {pin inverted period} {
-  set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-    fail "no clock arrival at [get_full_name $pin]"
+proc insertion {pin inverted period {corner slow}} {
+  set arrival [corner_arrival $pin rise $corner]
+  if {$arrival eq ""} {
+    fail "no clock arrival at [get_full_name $pin] at the $corner corner"
   }
   return [expr {$arrival - ($inverted ? $period / 2.0 : 0.0)}]
 }
 
 foreach clock $clocks {
   set period [get_property [get_clocks $clock] period]
-  foreach sink $sinks($clock) {
-    lassign $sink pin level gate inverted kind
-    set edge [expr {$inverted ? "fall" : "rise"}]
-    set delay [insertion $pin $inverted $period]
-    lappend delays($clock,$kind,$edge) $delay
-    lappend delays($clock,register,$edge) $delay
-    if {$gate ne "" && $kind eq "flop"} {
-      lappend behind($gate,$edge) $delay
-    }
-  }
-  if {[info exists pad_pins($clock)]} {
-    foreach pin $pad_pins($clock) {
-      lappend delays($clock,pad,rise) [insertion $pin 0 $period]
-      set fall [get_property $pin arrival_max_fall]
-      if {[string is double -strict $fall] && abs($fall) < 1e6} {
-        lappend delays($clock,pad,fall) [expr {$fall - $period / 2.0}]
+  foreach corner $corners {
+    foreach sink $sinks($clock) {
+      lassign $sink pin level gate inverted kind
+      set edge [expr {$inverted ? "fall" : "rise"}]
+      set delay [insertion $pin $inverted $period $corner]
+      lappend delays($corner,$clock,$kind,$edge) $delay
+      lappend delays($corner,$clock,register,$edge) $delay
+      if {$gate ne "" && $kind eq "flop" && $corner eq "slow"} {
+        lappend behind($gate,$edge) $delay
       }
     }
-  }
-  foreach unit [array names unit_clock] {
-    if {$unit_clock($unit) eq $clock} {
-      set unit_delay($unit) [insertion $unit_pin($unit) $unit_inverted($unit) $period]
-      lappend delays($clock,gate,[expr {$unit_inverted($unit) ? "fall" : "rise"}]) $unit_delay($unit)
+    if {[info exists pad_pins($clock)]} {
+      foreach pin $pad_pins($clock) {
+        lappend delays($corner,$clock,pad,rise) [insertion $pin 0 $period $corner]
+        set fall [corner_arrival $pin fall $corner]
+        if {$fall ne ""} {
+          lappend delays($corner,$clock,pad,fall) [expr {$fall - $period / 2.0}]
+        }
+      }
+    }
+    foreach unit [array names unit_clock] {
+      if {$unit_clock($unit) eq $clock} {
+        set delay [insertion $unit_pin($unit) $unit_inverted($unit) $period $corner]
+        lappend delays($corner,$clock,gate,[expr {$unit_inverted($unit) ? "fall" : "rise"}]) $delay
+        if {$corner eq "slow"} {
+          set unit_delay($unit) $delay
+        }
+      }
     }
   }
 }
@@ -475,6 +660,36 @@ proc median {values} {
 
 # ---- Inferred gates --------------------------------------------------------
 
+# Setup slack at one corner, read from the paths as corner_arrival does. An
+# unconstrained pin has none.
+proc corner_slack {pin corner} {
+  set worst [get_property $pin slack_max]
+  if {![string is double -strict $worst] || abs($worst) > 1e6} {
+    return ""
+  }
+  set vertex [lindex [sta::Pin_vertices $pin] 0]
+  array unset found
+  foreach edge {rise fall} {
+    set paths [sta::Vertex_path_iterator $vertex $edge max]
+    while {[sta::VertexPathIterator_has_next $paths]} {
+      set path [sta::VertexPathIterator_next $paths]
+      if {![regexp {^[0-9]+ (\S+) } [sta::Path_tag $path] -> scene] || $scene ni $::corners} {
+        fail "no corner in the tag [sta::Path_tag $path] at [get_full_name $pin]"
+      }
+      set slack [expr {[sta::Path_slack $path] * 1e9}]
+      if {abs($slack) < 1e6 && (![info exists found($scene)] || $slack < $found($scene))} {
+        set found($scene) $slack
+      }
+    }
+    sta::VertexPathIterator_finish $paths
+  }
+  set values [lmap {scene slack} [array get found] {set slack}]
+  if {[llength $values] == 0 || abs([tcl::mathfunc::min {*}$values] - $worst) > 1e-5} {
+    fail "the slacks at [get_full_name $pin] by corner ([array get found]) miss the timer's $worst ns"
+  }
+  return [expr {[info exists found($corner)] ? $found($corner) : ""}]
+}
+
 # Setup slack at each inferred gate's enable, in the mode timed, and the delay from
 # its CLK pin to the latest flop of its bank
 set gate_margin 0.1
@@ -492,11 +707,87 @@ foreach name [array names inferred_clock] {
   if {![info exists bank_delays($name)]} {
     fail "inferred gate $name clocks no flop"
   }
-  set slack [get_property $enable slack_max]
-  set enable_slack($name) [expr {[string is double -strict $slack] && abs($slack) < 1e6 ? $slack : ""}]
+  set enable_slack($name) [corner_slack $enable slow]
   set bank_delay($name) [expr {[tcl::mathfunc::max {*}$bank_delays($name)] - $inferred_delay($name)}]
   set groups [lsort -unique $bank_groups($name)]
   set bank_kind($name) [expr {$groups eq "bare" ? "bare" : $groups eq "buffered" ? "buffer" : "mixed"}]
+}
+
+# ---- SRAM clock offsets ----------------------------------------------------
+
+# The SRAM clock pins are timed against the flops of clk's tree, which scan_clk
+# reaches through clk's test clock mux in shift mode
+set reference [expr {$mode eq "shift" ? "scan_clk" : "clk"}]
+set reference_mux u_clk_mux
+set reference_flops_label [expr {$mode eq "shift" ? "flops that $reference reaches through $reference_mux" :
+  "flops of $reference"}]
+if {![info exists sinks($reference)]} {
+  fail "no clock $reference in $mode mode"
+}
+set period [get_property [get_clocks $reference] period]
+foreach corner $corners {
+  set values {}
+  foreach sink $sinks($reference) {
+    lassign $sink pin level gate inverted kind bank hops driver mux
+    if {$kind eq "flop" && ($mode ne "shift" || [string match $reference_mux.* $mux])} {
+      lappend values [insertion $pin $inverted $period $corner]
+    }
+  }
+  if {[llength $values] == 0} {
+    fail "no flop of $reference comes through $reference_mux"
+  }
+  set reference_flops [llength $values]
+  set reference_median($corner) [median $values]
+}
+
+foreach sink $sinks($reference) {
+  lassign $sink pin level gate inverted kind
+  if {$kind eq "macro"} {
+    set sram_inverted([get_full_name $pin]) $inverted
+  }
+}
+
+set sram_verdicts {}
+foreach corner $corners {
+  set sram_rows($corner) {}
+  foreach sram $srams {
+    lassign $sram instance master
+    foreach port {A_CLK A_BIST_CLK} {
+      set name $instance/$port
+      set row [list $name [regsub {^RM_IHPSG13_1P_(.*)_c2_bm_bist$} $master {\1}] - - \
+        [format %.3f $target($master,$corner)] - FAIL]
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        lappend sram_verdicts "FAIL  clock_tree  $name is not a pin of the layout"
+      } elseif {![info exists sram_inverted($name)]} {
+        lappend sram_verdicts "FAIL  clock_tree  $name is not on the tree of $reference"
+      } else {
+        set arrival [corner_arrival $pin rise $corner]
+        if {$arrival eq ""} {
+          lappend sram_verdicts "FAIL  clock_tree  $name has no clock arrival at the $corner corner"
+        } else {
+          set arrival [expr {$arrival - ($sram_inverted($name) ? $period / 2.0 : 0.0)}]
+          set offset [expr {$reference_median($corner) - $arrival}]
+          set error [expr {$offset - $target($master,$corner)}]
+          set verdict [expr {abs($error) <= $tolerance($corner) + 1e-9 ? "pass" : "FAIL"}]
+          set row [lreplace $row 2 6 [format %.3f $arrival] [format %.3f $offset] \
+            [format %.3f $target($master,$corner)] [format %+.3f $error] $verdict]
+          if {$verdict eq "FAIL"} {
+            lappend outside($corner) [list $name $offset $target($master,$corner) $error]
+          }
+        }
+      }
+      lappend sram_rows($corner) $row
+    }
+  }
+  if {[info exists outside($corner)]} {
+    set worst [lindex [lsort -real -decreasing -index 3 [lmap entry $outside($corner) {
+      lset entry 3 [expr {abs([lindex $entry 3])}]
+    }]] 0]
+    lappend sram_verdicts [format "FAIL  clock_tree  %d of %d SRAM clock pins are off their scheduled offset by more\
+      than %.2f ns at the %s corner, the worst %s at %.3f ns against %.3f ns" [llength $outside($corner)] \
+      [llength $sram_rows($corner)] $tolerance($corner) $corner {*}[lrange $worst 0 2]]
+  }
 }
 
 # ---- Clock power -----------------------------------------------------------
@@ -548,15 +839,18 @@ proc emit {handle line} {
   puts $line
 }
 
-emit $report "Clock trees of gusty_tof, $mode mode, slow corner"
+emit $report "Clock trees of gusty_tof, $mode mode, slow and fast corners"
 emit $report ""
 emit $report "layout        $::env(TREE_DEF) ([expr {$routed ? "routed" : "placed"}])"
-emit $report "parasitics    $parasitics"
+emit $report "slow RC       $parasitics(slow)"
+emit $report "fast RC       $parasitics(fast)"
+emit $report "SRAM schedule $schedule"
 emit $report "wire length   [expr {$routed ? "routed, from the database" : "half-perimeter of the pins of each net"}]"
 emit $report "power         [expr {$power_dir eq "" ? "not given" : "from $power_dir"}]"
 emit $report "level         tree cells between the clock's input pad and the cell or pin"
 emit $report "insertion     late arrival at the pin less the time of the source edge, derates included"
-emit $report "skew          over the register and macro clock pins that one source edge clocks"
+emit $report "skew          over the flop clock pins that one source edge clocks, at each corner"
+emit $report "SRAM offset   median insertion at the $reference_flops_label less the insertion at the SRAM pin"
 if {!$routed} {
   emit $report ""
   emit $report "ESTIMATE: the layout is not routed, and a clock without a tree is timed over its bare net."
@@ -672,17 +966,19 @@ foreach clock $clocks {
   }
 
   # Insertion delay and skew
-  emit $report ""
-  emit $report "Insertion delay and skew at the slow corner, by the source edge that clocks the pins, with the\
-    arrival at the input pad's output for reference."
-  emit $report ""
-  emit $report [format "%-26s %5s %6s %8s %8s %8s" pins edge count "min ns" "max ns" "skew ns"]
-  set edges [expr {[info exists delays($clock,register,fall)] ? {rise fall} : {rise}}]
-  foreach {kind label} {pad "input pad output" flop "flop clock pins" macro "macro clock pins"
-                        register "flops and macros" gate "unit gate CLK pins"} {
-    foreach edge $edges {
-      if {$edge eq "rise" || [info exists delays($clock,$kind,$edge)]} {
-        emit $report [format "%-26s %5s %6s %8s %8s %8s" $label $edge {*}[spread $clock,$kind,$edge]]
+  foreach corner $corners {
+    emit $report ""
+    emit $report "Insertion delay and skew at the $corner corner, by the source edge that clocks the pins, with the\
+      arrival at the input pad's output for reference."
+    emit $report ""
+    emit $report [format "%-26s %5s %6s %8s %8s %8s" pins edge count "min ns" "max ns" "skew ns"]
+    set edges [expr {[info exists delays($corner,$clock,register,fall)] ? {rise fall} : {rise}}]
+    foreach {kind label} {pad "input pad output" flop "flop clock pins" macro "macro clock pins"
+                          register "flops and macros" gate "unit gate CLK pins"} {
+      foreach edge $edges {
+        if {$edge eq "rise" || [info exists delays($corner,$clock,$kind,$edge)]} {
+          emit $report [format "%-26s %5s %6s %8s %8s %8s" $label $edge {*}[spread $corner,$clock,$kind,$edge]]
+        }
       }
     }
   }
@@ -911,21 +1207,47 @@ foreach clock $clocks {
     lappend verdicts [format "FAIL  clock_tree  %s has more than %d loads on %d clock nets, %s the worst with %d" \
       $clock $max_loads [llength $crowded] [lindex $crowded 0 0] [lindex $crowded 0 2]]
   }
-  set skew 0.0
-  foreach edge {rise fall} {
-    set worst [lindex [spread $clock,register,$edge] 3]
-    if {$worst ne "-" && $worst > $skew} {
-      set skew $worst
-      set skew_edge $edge
+  foreach corner $corners {
+    set skew 0.0
+    foreach edge {rise fall} {
+      set worst [lindex [spread $corner,$clock,flop,$edge] 3]
+      if {$worst ne "-" && $worst > $skew} {
+        set skew $worst
+        set skew_edge $edge
+      }
+    }
+    if {$skew > $skew_bound($clock)} {
+      incr failed
+      lappend verdicts [format "FAIL  clock_tree  %s skew %.3f ns at the %s edge is above %.2f ns at the %s corner" \
+        $clock $skew $skew_edge $skew_bound($clock) $corner]
+    } else {
+      lappend verdicts [format "PASS  %-8s skew %.3f ns, at most %.2f ns at the %s corner" $clock $skew \
+        $skew_bound($clock) $corner]
     }
   }
-  if {$skew > $skew_bound($clock)} {
-    incr failed
-    lappend verdicts [format "FAIL  clock_tree  %s skew %.3f ns at the %s edge is above %.2f ns" \
-      $clock $skew $skew_edge $skew_bound($clock)]
-  } else {
-    lappend verdicts [format "PASS  %-8s skew %.3f ns, at most %.2f ns" $clock $skew $skew_bound($clock)]
+}
+
+# SRAM clock offsets
+emit $report ""
+emit $report "---- SRAM clock pins [string repeat - 56]"
+foreach corner $corners {
+  emit $report ""
+  emit $report [format "SRAM clock pins at the %s corner, against the median insertion delay of %.3f ns over the %d\
+    %s. Every pin must lie within %.2f ns of its scheduled offset." $corner $reference_median($corner) \
+    $reference_flops $reference_flops_label $tolerance($corner)]
+  emit $report ""
+  emit $report [format "%-38s %-7s %10s %10s %10s %9s %7s" pin macro "arrival ns" "offset ns" "target ns" "error ns" \
+    verdict]
+  foreach row $sram_rows($corner) {
+    emit $report [format "%-38s %-7s %10s %10s %10s %9s %7s" {*}$row]
   }
+}
+if {[llength $sram_verdicts] > 0} {
+  incr failed
+  set verdicts [concat $verdicts $sram_verdicts]
+} else {
+  lappend verdicts [format "PASS  SRAM     %d clock pins within their scheduled offsets at both corners" \
+    [llength $sram_rows(slow)]]
 }
 
 # Every inferred gate, tightest first
@@ -965,7 +1287,8 @@ foreach line $verdicts {
   emit $report $line
 }
 if {$failed == 0} {
-  emit $report "PASS  clock_tree  [llength $clocks] clocks within their skew bounds and $max_loads loads a net"
+  emit $report "PASS  clock_tree  [llength $clocks] clocks within their skew bounds and $max_loads loads a net, SRAM\
+    clock pins on schedule"
 }
 close $report
 exit [expr {$failed > 0 ? 1 : 0}]

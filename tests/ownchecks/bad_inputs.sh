@@ -65,6 +65,32 @@ expect_fail "port skew, missing layout" \
 expect_fail "clock tree, missing layout" \
   env TREE_DEF="$missing" TREE_REPORT="$work/clock_tree.txt" $OPENROAD -no_init -exit scripts/clock_tree.tcl
 
+# The flow's SRAM clock schedule, and a copy that lacks one macro type
+schedule=$work/sram_schedule.tcl
+cp flow/sram_schedule.tcl "$schedule"
+grep -v 256x32 "$schedule" > "$work/sram_schedule_short.tcl"
+
+tree_check() {
+  env TREE_DEF="$1" TREE_SCHEDULE="$2" TREE_REPORT="$work/clock_tree.txt" \
+    $OPENROAD -no_init -exit -threads 4 scripts/clock_tree.tcl
+}
+
+# Like expect_fail, but the FAIL line must match a pattern, and the output
+# stays in tree_output for further checks
+expect_fail_line() {
+  local name=$1 pattern=$2
+  shift 2
+  if tree_output=$("$@" 2>&1); then
+    echo "not rejected  $name"
+    failures=$((failures + 1))
+  elif ! grep -q "^FAIL.*$pattern" <<< "$tree_output"; then
+    echo "no FAIL line  $name: none matches '$pattern'"
+    failures=$((failures + 1))
+  else
+    echo "rejected      $name: $(grep -m 1 "^FAIL.*$pattern" <<< "$tree_output")"
+  fi
+}
+
 # The clock pins of one leaf net of the placed tree moved onto another leaf
 # net, which then drives more than the kit's 8 loads
 cts_def=${CTS_DEF:-build/layout/3_cts.def}
@@ -80,10 +106,75 @@ grown = " ".join(moved) + " " + target.group(2)
 text = (text[:target.start()] + f"- {target.group(1)} {grown};" + text[target.end():source.start()]
         + f"- {source.group(1)} {kept};" + text[source.end():])
 open(sys.argv[2], "w").write(text)' "$cts_def" "$work/crowded.def"
-  expect_fail "clock tree, a leaf net with more than 8 loads" \
-    env TREE_DEF="$work/crowded.def" TREE_REPORT="$work/clock_tree.txt" $OPENROAD -no_init -exit scripts/clock_tree.tcl
+  expect_fail_line "clock tree, a leaf net with more than 8 loads" "more than 8 loads" \
+    env TREE_DEF="$work/crowded.def" TREE_SCHEDULE="$schedule" TREE_REPORT="$work/clock_tree.txt" \
+    $OPENROAD -no_init -exit scripts/clock_tree.tcl
 else
   echo "no input      clock tree, a leaf net with more than 8 loads: no $cts_def"
+  failures=$((failures + 1))
+fi
+
+if [ -r "$cts_def" ]; then
+  expect_fail_line "clock tree, missing SRAM clock schedule" "no readable SRAM clock schedule" \
+    tree_check "$cts_def" "$work/missing_schedule.tcl"
+  expect_fail_line "clock tree, schedule without the 256x32 SRAM" "no slow offset for RM_IHPSG13_1P_256x32" \
+    tree_check "$cts_def" "$work/sram_schedule_short.tcl"
+else
+  echo "no input      clock tree, SRAM clock schedule: no $cts_def"
+  failures=$((failures + 1))
+fi
+
+# An SRAM's A_CLK moved onto a net of the flops' tree sits at the flops'
+# depth, as every SRAM clock pin of release 1.3 does. Placement estimates
+# put some SRAM pins of the placed tree off their schedule already, so the
+# moved pin must be on schedule as built and off it once moved.
+if moved=$(python3 tests/ownchecks/clock_tree_move.py sram "$cts_def" "$work/sram_late.def"); then
+  pin=$(awk '{print $2}' <<< "$moved")
+  baseline=$(tree_check "$cts_def" "$schedule" 2>&1; grep -m 1 "^$pin " "$work/clock_tree.txt")
+  if ! grep -q "^$pin .* pass$" <<< "$baseline"; then
+    echo "not accepted  clock tree, $pin of $cts_def as built"
+    failures=$((failures + 1))
+  fi
+  expect_fail_line "clock tree, an SRAM clock pin at the flops' depth" "SRAM clock pins are off" \
+    tree_check "$work/sram_late.def" "$schedule"
+  if ! grep -q "^$pin .* FAIL$" "$work/clock_tree.txt"; then
+    echo "not rejected  clock tree, $pin once moved"
+    failures=$((failures + 1))
+  fi
+else
+  echo "no input      clock tree, an SRAM clock pin at the flops' depth: $cts_def"
+  failures=$((failures + 1))
+fi
+
+# The routed layout must keep every clock within its skew bound and every
+# SRAM pin on its schedule at both corners. Placement estimates of the tree
+# are too coarse for the skew bound.
+routed_def=${FINAL_DEF:-build/final/gusty_tof.def}
+if [ -r "$routed_def" ]; then
+  tree_output=$(tree_check "$routed_def" "$schedule" 2>&1)
+  if ! grep -q "^PASS  SRAM" <<< "$tree_output"; then
+    echo "not accepted  clock tree, SRAM clock pins of $routed_def"
+    failures=$((failures + 1))
+  fi
+  for clock in clk hclk smp_clk; do
+    for corner in slow fast; do
+      if ! grep -q "^PASS  $clock .* at the $corner corner" <<< "$tree_output"; then
+        echo "not accepted  clock tree, $clock skew at the $corner corner of $routed_def"
+        failures=$((failures + 1))
+      fi
+    done
+  done
+else
+  echo "no input      clock tree, skew of the routed layout: no $routed_def"
+  failures=$((failures + 1))
+fi
+
+# A flop of clk moved onto the net of the root buffer
+if python3 tests/ownchecks/clock_tree_move.py flop "$cts_def" "$work/flop_early.def" > /dev/null; then
+  expect_fail_line "clock tree, a flop on the root net of clk" "clk skew .* above 0.35 ns" \
+    tree_check "$work/flop_early.def" "$schedule"
+else
+  echo "no input      clock tree, a flop on the root net of clk: $cts_def"
   failures=$((failures + 1))
 fi
 
