@@ -212,3 +212,77 @@ DR-28  a balanced tree takes setup from     minor     enable slack and bank dela
        from shift crossings                           clk flops from the other trees  release run's make clock-tree
                                                       reported before the targets     and make hold-cells (run 033)
 =====  ===================================  ========  ==============================  ===============================
+
+6 Review of the release 1.4 plan
+===============================================================================
+
+The plan of release 1.4 correlates the repair with sign-off and schedules
+the SRAM clock pins early, with the RTL and the locked bench as released.
+Its review found the cases listed in the next table, and corrected figures
+of the plan: A_ADDR's setup binds on the fall table (-0.59 ns slow, -0.18 ns
+fast); A_MEN and A_WEN need +0.46 ns of setup at the slow corner and A_REN
++0.13 ns; the largest hold need is A_DIN of the 512x64 macro (1.05 and
+0.41 ns); and the repair after the tree used one wire resistance and
+capacitance, not per-layer values. Run 034 also found that the tree below
+the unit gates is 0.40 times as deep at the fast corner as at the slow one,
+not 0.49, so the fast corner, not the slow one, sets the offset that needs
+no hold cell (spec 5.4.1).
+
+=====  ===================================  ========  ================================  ================================
+item   failing case                         severity  fix                               covered by
+=====  ===================================  ========  ================================  ================================
+DR-29  the offset taken from A_ADDR is      serious   the offset that needs no hold     hold cells by endpoint kind on
+       about 0.25 ns short                            cell derived per macro type       the routed trial (run 035: 209)
+                                                      from its worst input at both      and on the release run (run
+                                                      corners with both branch          036)
+                                                      derates and the new clock slew
+                                                      (spec 5.4.1, scripts/
+                                                      sram_offset.py): the fast
+                                                      corner binds, 1.12 to 1.15 ns
+                                                      slow; SRAM-input target at
+                                                      most half of 1,005
+DR-30  the offset cannot be built           serious   u_cg_bufs and u_cg_accs move      the trials on 1.3's placement
+       below the SRAMs' unit gates at                 onto the central buffer's net     (run 035): reachable offsets
+       their 1.3 depth                                with their flops balanced back    0.58 to 0.69 ns slow (0.10 for
+                                                      by a chain of buffers; the        the twiddle SRAM), make
+                                                      twiddle gate keeps its depth;     clock-tree at both corners,
+                                                      SRAM branches stay below their    idle power; the release run
+                                                      gates; no delay cell; the
+                                                      enables' setup reported
+DR-31  correlated repair ends at its        serious   aims from the targets (spec       sign-off's timing of trials 2
+       own aim, below 1.3's slack                     5.4.3): ECO setup +1.01 ns and    and 7 (run 035) and of the
+                                                      hold 0.051 ns in rounds until     release run (run 036)
+                                                      met; 0.05 ns after the tree
+                                                      and at global route; the
+                                                      higher SRAM hold aim, the
+                                                      slow-edge rule and the 0.10 ns
+                                                      aims removed
+DR-32  the ECO times other constraints      serious   the ECO repairs func and shift    make timing-compare in make
+       than sign-off, so a 10 ps match                in sessions of their own, each    signoff (limit 10 ps, bad
+       is not measurable                              corner's SPEF read with           inputs in
+                                                      -corner; its figures come from    timing_compare_bad.sh); the
+                                                      the open timer, a mode and        correlation table of the
+                                                      corner a session (make            release run
+                                                      eco-timing), since the router's
+                                                      timer reads setup 14 to 20 ps
+                                                      low (run 034)
+DR-33  the estimate after the tree is       serious   per-corner clock and signal       estimate against extraction at
+       not per layer, and the new tree                wire values calibrated on the     each stage, before and after
+       voids a calibration made on 1.3                first routed trial of the new     (run 035, scripts/
+                                                      tree (scripts/                    wire_estimates.tcl): SRAM
+                                                      wire_calibrate.py), per-layer     branches within 0.02 ns after
+                                                      capacitance at global route,      the tree
+                                                      clock trunk nets on Metal4 and
+                                                      Metal5 (spec 5.4.2)
+DR-34  the shift skew check fails by        minor     both tree checks take the SRAM    make clock-tree and make
+       construction with early SRAM                   pins out of the skew bound and    clock-tree-shift in make
+       pins                                           hold them to their schedule       signoff; bad inputs: an SRAM
+                                                      and tolerance at both corners     pin at the flops' depth, a flop
+                                                                                        on the root net, a missing or
+                                                                                        short schedule
+DR-35  sign-off's extraction factors        minor     read from a sign-off run's own    the correlation tables of runs
+       are assumed, not read                          extraction script, log and SPEF   035 and 036
+                                                      headers (run 034) and stated
+                                                      in spec 5.4.2 before the flow
+                                                      uses them (flow/extract.tcl)
+=====  ===================================  ========  ================================  ================================

@@ -619,8 +619,8 @@ arrival lies more than 0.10 ns from the median of clk's sinks one level up
 (a late bank) or down (an early one), where the net has room under the
 fanout limit and the move brings the bank nearer the median. A buffer left
 without loads is removed. Skew is measured on the final routed tree. The
-SRAM clock pins fall inside the flops' spread, so no delay is added on any
-branch.
+SRAM clock pins are scheduled early on branches of their own (section
+5.4.1), and no delay cell is added on any branch.
 
 Skew bounds come from the hold and setup budgets, in slow-corner skew as
 `make clock-tree` measures it:
@@ -634,8 +634,9 @@ Skew bounds come from the hold and setup budgets, in slow-corner skew as
   (fast) after its launching clock. Tree delays at the fast corner are 0.49
   of those at the slow corner (drive-2 buffer 0.116 against 0.238 ns, gate
   0.121 against 0.257 ns), so the fast corner binds at 0.50 ns of
-  slow-corner skew. The repair aims 0.10 ns above zero, which takes 0.20 ns
-  of it: flops up to 0.30 ns apart need no hold cell on their link.
+  slow-corner skew. The repair aims 0.05 ns above zero (section 5.4.3),
+  which takes 0.10 ns of it: flops up to 0.40 ns apart need no hold cell on
+  their link (0.30 ns with 1.3's aim of 0.10 ns).
 - Setup does not bind: clk's worst setup slack was +0.984 ns at 0.62 ns of
   skew in release 1.2, and shift runs the same trees at 25 MHz.
 - The SRAM inputs A_ADDR and A_DIN ask for 0.85 to 1.05 ns of hold at the
@@ -644,27 +645,180 @@ Skew bounds come from the hold and setup budgets, in slow-corner skew as
   any skew, most at the slow corner. An SRAM clock pin that comes after its
   launching flops adds that time to each of its inputs.
 
-`make clock-tree` therefore bounds the skew over all flops and macro clock
-pins at 0.35 ns for clk, inside the hold budget of 0.30 to 0.50 ns: 1.1's
-ungated tree reached 0.21 ns, and a gate and a leaf buffer at one level
-differ by about 0.1 ns. hclk keeps 0.35 ns and smp_clk 0.50 ns, both within
-the budget. In shift mode scan_clk clocks all three trees through the test
-clock muxes, and `make clock-tree-shift` bounds its skew over every flop and
-macro clock pin at 0.50 ns, the hold budget itself: each tree is balanced on
-its own, and at 25 MHz setup does not bind. The check fails on a clock
-above its bound and on a clock net of more than eight loads. A bound that a
-run misses is recorded as missed, not raised. Release 1.2 had raised clk's bound to 0.70 ns to fit its 0.62 ns
-(runs 029 and 031).
+`make clock-tree` therefore bounds the skew over the flop clock pins at
+0.35 ns for clk, inside the hold budget of 0.40 to 0.50 ns: 1.1's ungated
+tree reached 0.21 ns, and a gate and a leaf buffer at one level differ by
+about 0.1 ns. hclk keeps 0.35 ns and smp_clk 0.50 ns, both within the
+budget. In shift mode scan_clk clocks all three trees through the test
+clock muxes, and `make clock-tree-shift` bounds its skew over every flop
+clock pin at 0.50 ns, the hold budget itself: each tree is balanced on its
+own, and at 25 MHz setup does not bind. Both checks read the slow and the
+fast corner, take the SRAM clock pins out of the skew and hold each to its
+scheduled offset instead (section 5.4.1), and fail on a clock above its
+bound, on an SRAM pin outside its tolerance and on a clock net of more than
+eight loads. A bound that a run misses is recorded as missed, not raised.
+Release 1.2 had raised clk's bound to 0.70 ns to fit its 0.62 ns (runs 029
+and 031).
 
-Hold at both corners is met by the hold repair after the tree and at global
-route, with a margin of 0.10 ns on estimated wires, and by the ECO on the
-routed layout's extracted wires, with a margin of 0.05 ns and of 0.09 ns at
-the SRAM inputs, since sign-off reads the wires 12% lighter at the fast
-corner than that extraction and the SRAM inputs ask for the most hold. Most
-hold cells serve the SRAM inputs (runs 031 and 033). The ECO also gives each
-driver whose edge is slower than 0.5 ns on a clk path within 1.7 ns of its
-extracted slack the next drive strength, for the same reason at the slow
-corner, where sign-off reads wires 12% heavier.
+5.4.1 Early SRAM clocks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's SRAMs sample address and data late. At the slow corner A_DIN of
+the 512x64 macro asks for up to 1.05 ns of hold and A_ADDR for 0.85 ns, more
+than any flop's clock-to-output, while A_MEN and A_WEN ask for +0.46 ns of
+setup and A_REN for +0.13 ns, and A_DOUT's clock-to-output is 6.3 to 6.5 ns.
+Address and data have setup to spare and hold to buy, and the read paths
+gain from an early SRAM clock. The clock pins A_CLK and A_BIST_CLK of all 11
+SRAMs are therefore scheduled to arrive before clk's flops. The offset of a
+pin is the median late rise arrival at clk's flop clock pins less the late
+rise arrival at the pin, at each corner, in func mode, and against the flops
+of the clk tree under scan_clk in shift mode.
+
+An offset that leaves a direct flop-to-pin path without a hold cell follows
+from the worst timed input of each macro type (scripts/sram_offset.py on the
+figures of run 034). The path is launched by sg13g2_sdfrbpq_1 at its least
+clock-to-output, into the pin's capacitance and 5 fF, with no wire delay, at
+0.15 ns of clock slew at the SRAM pin. Hold must end 0.05 ns beyond the
+0.05 ns uncertainty, and the derates (0.95 early, 1.05 late) cost 5% of the
+SRAM's branch below the common point and 5% of the launching flop's branch.
+The tree below the unit gates is 0.40 to 0.41 times as deep at the fast
+corner as at the slow one, while the hold need falls only to about 0.46 of
+its slow figure, so the fast corner sets the offset. The next table gives
+the need and the offset with the tolerance below.
+
+======  ============  ===============  ============  ===============  =========
+macro   slow need ns  binding input    fast need ns  binding input    offset ns
+                                                                      slow/fast
+======  ============  ===============  ============  ===============  =========
+512x64  0.933         A_BIST_DIN rise  0.430         A_ADDR rise      1.15/0.47
+512x32  0.777         A_BIST_DIN rise  0.428         A_ADDR rise      1.15/0.46
+256x32  0.780         A_BIST_DIN rise  0.431         A_ADDR rise      1.12/0.47
+======  ============  ===============  ============  ===============  =========
+
+Setup bounds the offset from above. With 1.3's slacks less 1.003 ns, the
+offset may reach 2.06 ns (512x64, A_BIST_DIN), 2.74 ns (512x32) and 4.70 ns
+(256x32) at the slow corner before any input or unit gate enable falls below
+1.3's worst setup, so setup does not bind.
+
+The offsets of the table cannot be built below the unit gates. All 11 SRAMs
+sit behind `u_cg_bufs`, `u_cg_accs` and `u_cg_twiddle`, whose GCLK pins came
+0.89, 0.81 and 0.51 ns before the flops' median in 1.3 (slow). A gate drives
+its SRAMs through a root buffer beside it and a drive-2 buffer at each
+SRAM's clock pins, which took 0.57 to 0.70 ns at the slow corner over the
+wire to the macros, 0.3 to 1 mm away, and 0.32 ns for the twiddle SRAM
+beside its gate (run 035). At the gates' 1.3 depth that leaves about
+0.2 ns of offset. The flow (flow/sram_clock.tcl, after the tree builder and
+the balancing stage) therefore:
+
+- moves `u_cg_bufs` and `u_cg_accs` with their root buffers onto the input
+  net of the tree's central buffer and beside it, one level nearer the
+  root, and gives their flops the lost depth back by a chain of buffers
+  ahead of their old first level, added one at a time until the gate's
+  flops reach the median within 0.05 ns on the calibrated estimates of
+  section 5.4.2 (none for `u_cg_bufs` and one for `u_cg_accs` in run 035);
+- leaves `u_cg_twiddle` at its depth, where a move would cost a chain of
+  four buffers for one macro;
+- hangs each gate's SRAMs on a root buffer of their own beside the gate
+  (drive 8, 220 to 290 fF of wire for six and four macros) and a drive-2
+  buffer at each macro's clock pins (two pins of 3.8 fF);
+- sizes the moved root buffers and the chains' last buffers for drive 4
+  (40 to 80 fF of wire) and the chains' other stages for drive 2.
+
+No delay cell is added, and every SRAM branch stays below its gate, so the
+idle load does not pay for it. The moved gates see their clock 0.40 ns
+earlier, which their enables' setup covers (5.64 and 5.53 ns against 6.17
+and 5.79 ns in 1.3, slow corner).
+
+The offsets that this reaches on the routed layout are the schedule that
+`make clock-tree` and `make clock-tree-shift` hold each SRAM clock pin to at
+both corners (flow/sram_schedule.tcl). The next table gives it, from the
+routed trial of run 035 (trial 7), with the spread of each type's pins
+there, which comes from their distance to the root. The tolerance is
+0.07 ns at the slow corner and 0.06 ns at the fast one: half the widest
+spread (0.043 and 0.033 ns, on the 512x32 pins), rounded up, with 0.02 ns
+to spare.
+
+======  =========  =========  ===============  ===============
+macro   slow ns    fast ns    pins slow        pins fast
+======  =========  =========  ===============  ===============
+512x64  0.69       0.30       0.678 to 0.694   0.290 to 0.302
+512x32  0.62       0.25       0.578 to 0.663   0.221 to 0.286
+256x32  0.10       0.05       0.103            0.049 to 0.050
+======  =========  =========  ===============  ===============
+
+The offset falls short of the need, so the SRAM inputs still need hold
+cells, within the 1.4 target of at most half of 1.3's 1,005 (section
+5.7).
+
+5.4.2 Parasitics
+~~~~~~~~~~~~~~~~
+
+Sign-off extracts the routed layout once, with the kit's OpenRCX pattern
+rules (IHP_rcx_patterns), one process corner, the technology LEF's cut
+resistances (Cont 22, Via1 to Via4 20, TopVia1 4.0 and TopVia2 2.2 ohm),
+couplings below 0.1 fF grounded and 50 ohm of largest merged resistance. Its
+slow, typical and fast SPEF files differ only in the capacitance unit, 1.12,
+1 and 0.88 pF; resistance is the same at every corner (run 034, from
+sign-off's own extraction script and log).
+
+The ECO extracts the same way. The router's own extraction read 3.5% more
+capacitance on the median net and 10% more on the median clock net than
+sign-off's, and the platform's RC script, which every layout session
+sources, sets the cut resistances of Via1 to TopVia2 to a tenth of the
+LEF's. The ECO therefore writes its layout as DEF and extracts it in the
+open timer's session from the LEF alone (flow/extract.tcl), writes each
+corner's copy with its capacitance unit and reads each with `read_spef
+-corner`. The router's timer reads setup 14 to 20 ps under sign-off's on
+the same parasitics and hold within 0.3 ps, so the ECO's figures of each
+mode and corner come from the open timer, each in a session of its own
+(`make eco-timing`), and `make timing-compare` holds them within 10 ps of
+sign-off's.
+
+Estimates before routing use calibrated values per corner
+(flow/wire_rc.tcl), fitted by scripts/wire_calibrate.py on the first routed
+trial of the new tree (run 035), with capacitance scaled by sign-off's
+factors:
+
+======================  ==============  ===============  ===============
+estimate                ohm/um          fF/um slow       fF/um fast
+======================  ==============  ===============  ===============
+clock wire, placement   2.391           0.1299           0.1021
+signal wire, placement  2.639           0.1596           0.1254
+Metal2, global route    0.515           0.1620           0.1273
+Metal3, global route    0.515           0.1775           0.1394
+Metal4, global route    0.515           0.1448           0.1138
+Metal5, global route    0.515           0.1474           0.1158
+======================  ==============  ===============  ===============
+
+The clock resistance is that of the routed trunk nets (those with at least
+90% of their length on Metal4 and Metal5), vias included. At global route
+the layers take the LEF's sheet resistance at minimum width and the cuts
+their LEF resistance, since the router counts the vias there. Clock nets
+between tree cells are routed on Metal4 and Metal5 alone (the router's
+clock layer range applies to nets that reach no register), so that one
+clock value stands for them.
+
+5.4.3 Repair aims
+~~~~~~~~~~~~~~~~~
+
+With correlated parasitics each repair stops at its own aim, so the aims
+are the release's targets. Hold must end at least 0.05 ns beyond the
+0.05 ns uncertainty in sign-off at both corners and in both modes. The
+repair after the tree and at global route aims at 0.05 ns on the calibrated
+estimates, and the ECO, in func and then in shift mode, aims at 0.051 ns,
+one picosecond above the target for the two timers' difference on hold, and
+repeats a round while any corner misses it, three rounds at most. Hold
+repair pads no end that meets its aim already (the router's option, listed
+in tools/README.rst). Setup on clk must stay at least 1.3's +1.003 ns at
+the slow corner, so the ECO aims setup at +1.01 ns, which its own timer
+reads 14 to 20 ps low.
+
+The margins that stood in for correlation in 1.3 are removed: the 0.04 ns
+higher hold aim at the SRAM inputs (181 cells in 1.3), the next drive
+strength for slow edges on late clk paths, and the 0.10 ns hold aims after
+the tree and at global route. Without them the routed trials reached setup
+of +1.01 to +1.10 ns and hold of +0.051 to +0.052 ns in the open timer
+(run 035).
 
 5.5 Power targets of release 1.2
 -------------------------------------------------------------------------------
@@ -718,6 +872,35 @@ By endpoint kind the hold cells of 1.3 serve SRAM inputs (1,005 against
 836), scan links (60 against 225), crossings in shift (18 against 16) and
 other paths (290 against 425). The SRAM inputs take more since the ECO aims
 their hold 0.04 ns higher than the other endpoints' (section 5.4, run 033).
+
+5.7 Targets of release 1.4
+-------------------------------------------------------------------------------
+
+Release 1.4 must time on sign-off's parasitics in its repair, with the
+ECO's worst slack within 10 ps of sign-off's at each corner and mode, need
+at most half of 1.3's 1,005 hold cells on SRAM inputs and at most 1,000 in
+all, keep setup in both modes at least at 1.3's +1.003 ns and hold at least
++0.05 ns at both corners and in both modes, hold clk's flop skew to
+0.35 ns, scan_clk's in shift to 0.50 ns and each SRAM clock pin to its
+schedule, and keep standard-cell power with wires at or below 1.3's in each
+workload, with every figure of section 5 still met. The table gives 1.3
+(run 033) and the limits; the release run records 1.4 against them.
+
+====================================  ============  ==========================
+figure                                1.3           limit
+====================================  ============  ==========================
+ECO against sign-off, worst slack     up to 1.9 ns  10 ps
+hold cells on SRAM inputs             1,005         502
+hold cells, all stages                1,373         1,000
+setup slack                           +1.003 ns     +1.003 ns
+hold slack                            +0.099 ns     +0.05 ns
+clk flop skew                         0.243 ns      0.35 ns
+scan_clk skew in shift                0.354 ns      0.50 ns
+SRAM clock pins                       no schedule   section 5.4.1
+full load                             14.540 mW     14.540 mW
+partial load                          5.096 mW      5.096 mW
+idle                                  1.044 mW      1.044 mW
+====================================  ============  ==========================
 
 6 Test
 ===============================================================================

@@ -98,4 +98,7 @@ run    date        commit   stage         WNS ns   TNS ns  hold    overflow  DRC
 034    2026-12-22  b0ca64b  analysis      +1.003   0.000   +0.099  0         0      617,072     1.3 before changes: ECO reads +0.282 on
                                                                                                 merged constraints, cut resistance at a
                                                                                                 tenth, router's timer 14 to 20 ps low
+035    2026-12-22  f3b81e0  trials        +1.097   0.000   +0.051  0         0      n/a         early SRAM clocks and correlated repair
+                                                                                                on 1.3's placement: 323 hold cells, ECO
+                                                                                                equal to sign-off, power under 1.3
 =====  ==========  =======  ============  =======  ======  ======  ========  =====  ==========  ==========================================
