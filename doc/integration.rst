@@ -27,8 +27,10 @@ gusty_tof.lef                          abstract: die outline, signal and
                                        layer blocked over the die
 gusty_tof.v                            routed netlist without decap and fill
                                        cells and bond pads
-gusty_tof.spef                         parasitics of every net, extracted with
-                                       the kit's nominal rules
+gusty_tof.spef                         parasitics of every net but the 42
+                                       between the ports and the pad cells,
+                                       extracted with the kit's nominal
+                                       rules as sign-off extracts them
 gusty_tof_func.sdc,                    constraints of each mode as the layout
 gusty_tof_shift.sdc                    applies them, with the board driver and
                                        load
@@ -66,10 +68,12 @@ Exceptions that name a through or to point, which include the 8.0 ns bounds
 on the reset pins and on the crossings, are not carried into the model, so
 the model can be tighter than the chip.
 
-The SPEF comes from the kit's nominal extraction rules. Sign-off extracts the
-layout again at each corner, with more capacitance at the slow corner and
-less at the fast one, so the slacks of section 8 of the specification and of
-runs/ are sign-off's figures and not those of these views.
+The SPEF is extracted as sign-off extracts the layout: the kit's nominal
+rules with the technology LEF's cut resistances (specification section
+5.4.2). Sign-off scales its capacitance by 1.12 at the slow corner and 0.88
+at the fast one and keeps its resistance, and each Liberty model was written
+from the SPEF so scaled for its corner. The slacks of section 8 of the
+specification and of runs/ are sign-off's figures.
 
 3 Board conditions
 ===============================================================================

@@ -177,7 +177,10 @@ ports.
 6 Not checked
 ===============================================================================
 
-Trials 4 and 6 had no hold-cell count by kind (their logs gave about 349
+Every trial was judged on its routed layout after the ECO, since the tree,
+global and detailed routing and the ECO took about four minutes together;
+no trial was judged at global route alone. Trials 4 and 6 had no hold-cell
+count by kind (their logs gave about 349
 cells for trial 6), trial 1 no power report, and trials 1 and 3 to 6 no
 sign-off timing; their setup and hold are the open timer's or the router's
 as noted. The offsets of section 1 were read with the ECO's extraction,
