@@ -132,8 +132,20 @@ expect_fail "compare, flow view of another mode" \
   compare --flow "$work/shift.txt" --signoff "$work/signoff.txt"
 expect_fail "compare, the flow's view given as sign-off's" \
   compare --flow "$work/flow.txt" --signoff "$work/flow.txt"
-expect_fail "compare, flow view beyond a 10 ps limit" \
-  compare --flow "$work/flow.txt" --signoff "$work/signoff.txt" --limit-ps 10
+# The ECO's own view must pass a 10 ps limit, and fail it 15 ps late
+eco_view=$build/reports/eco_timing/func_slow.txt
+if [ ! -r "$eco_view" ]; then
+  echo "no input      the ECO's view $eco_view (make eco-timing)"
+  failures=$((failures + 1))
+else
+  if ! compare --flow "$eco_view" --signoff "$work/signoff.txt" --limit-ps 10 > "$work/eco_good.txt"; then
+    echo "not accepted  the ECO's view within 10 ps of sign-off's"
+    failures=$((failures + 1))
+  fi
+  awk '/^(worst|setup|hold) / { $NF = sprintf("%.4f", $NF - 0.015) } { print }' "$eco_view" > "$work/eco_late.txt"
+  expect_fail "compare, flow view 15 ps beyond a 10 ps limit" \
+    compare --flow "$work/eco_late.txt" --signoff "$work/signoff.txt" --limit-ps 10
+fi
 
 # Every instance renamed stands for a flow view of another layout
 sed 's/^\(setup\|hold\)\( *\)u_core\./\1\2u_other./' "$work/flow.txt" > "$work/renamed.txt"
