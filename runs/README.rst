@@ -101,4 +101,8 @@ run    date        commit   stage         WNS ns   TNS ns  hold    overflow  DRC
 035    2026-12-22  f3b81e0  trials        +1.097   0.000   +0.051  0         0      n/a         early SRAM clocks and correlated repair
                                                                                                 on 1.3's placement: 323 hold cells, ECO
                                                                                                 equal to sign-off, power under 1.3
+036    2026-12-22  61f2768  release       +1.097   0.000   +0.051  0         0      610,097     release candidate 1.4: open on mutants
+                                                                                                alone, FAIL on it at --release; 323 hold
+                                                                                                cells, ECO equal to sign-off, power
+                                                                                                below 1.3
 =====  ==========  =======  ============  =======  ======  ======  ========  =====  ==========  ==========================================
