@@ -3,8 +3,9 @@
 // ----------------------------------------------------------------------------
 
 module async_fifo #(
-  parameter int WIDTH      = 8,
-  parameter int DEPTH_LOG2 = 2
+  parameter int WIDTH         = 8,
+  parameter int DEPTH_LOG2    = 2,
+  parameter bit WRITE_FALLING = 1'b0
 ) (
   input  logic             wclk,
   input  logic             wclk_store,
@@ -38,10 +39,18 @@ module async_fifo #(
   logic [PW-1:0] rbin_next;
 
   // Write side
+  // A writer on the falling edge of its clock keeps its pointers, storage and
+  // read pointer synchronizer on that edge.
+  logic wclk_edge;
+  logic wclk_store_edge;
+
+  assign wclk_edge       = WRITE_FALLING ? !wclk : wclk;
+  assign wclk_store_edge = WRITE_FALLING ? !wclk_store : wclk_store;
+
   assign push      = w_en && !w_full;
   assign wbin_next = wbin + PW'(push);
 
-  always_ff @(posedge wclk or negedge wrst_n) begin
+  always_ff @(posedge wclk_edge or negedge wrst_n) begin
     if (!wrst_n) begin
       wbin  <= '0;
       wgray <= '0;
@@ -51,7 +60,7 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge wclk_store) begin
+  always_ff @(posedge wclk_store_edge) begin
     if (push)
       storage[wbin[DEPTH_LOG2-1:0]] <= w_data;
   end
@@ -84,7 +93,7 @@ module async_fifo #(
   );
 
   sync_2ff #(.WIDTH(PW)) u_sync_rptr (
-    .clk   (wclk),
+    .clk   (wclk_edge),
     .rst_n (wrst_n),
     .d     (rgray),
     .q     (rgray_in_w)

@@ -67,16 +67,83 @@ module gusty_core #(
     .rst_out_n (sample_rst_n)
   );
 
+  // Core reset into the link and sample domains
+  // A reset_sync in each domain holds the core reset until that domain's own
+  // clock has run two edges, so a pulse shorter than its period or one given
+  // while its clock is stopped is still seen there.
+  logic core_alive_hclk;
+  logic core_alive_smp;
+
+  reset_sync u_rst_core_hclk (
+    .clk       (hclk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_alive_hclk)
+  );
+
+  reset_sync u_rst_core_smp (
+    .clk       (smp_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_alive_smp)
+  );
+
   // Reset state of the other domains
-  logic link_up_clk;
-  logic sample_up_clk;
+  // The link and sample domains take the core reset through a second
+  // synchronizer, so their logic and the host pins see it only at their own
+  // clock edges.
   logic core_up_hclk;
   logic core_up_smp;
+
+  sync_2ff u_sync_core_up_hclk (
+    .clk   (hclk),
+    .rst_n (link_rst_n),
+    .d     (core_alive_hclk),
+    .q     (core_up_hclk)
+  );
+
+  sync_2ff u_sync_core_up_smp (
+    .clk   (smp_clk),
+    .rst_n (sample_rst_n),
+    .d     (core_alive_smp),
+    .q     (core_up_smp)
+  );
+
+  // Far FIFO sides cleared
+  // Each flop falls with the core reset or its own domain's reset, and rises
+  // at the first edge at which its FIFO sides are held in reset. The core
+  // sides wait for it, so they never restart against a stale pointer.
+  logic link_clear_rst_n;
+  logic sample_clear_rst_n;
+  logic link_cleared;
+  logic sample_cleared;
+
+  assign link_clear_rst_n   = link_rst_n && core_alive_hclk;
+  assign sample_clear_rst_n = sample_rst_n && core_alive_smp;
+
+  always_ff @(posedge hclk or negedge link_clear_rst_n) begin
+    if (!link_clear_rst_n)
+      link_cleared <= 1'b0;
+    else if (!core_up_hclk)
+      link_cleared <= 1'b1;
+  end
+
+  always_ff @(posedge smp_clk or negedge sample_clear_rst_n) begin
+    if (!sample_clear_rst_n)
+      sample_cleared <= 1'b0;
+    else if (!core_up_smp)
+      sample_cleared <= 1'b1;
+  end
+
+  // The core counts the link as in reset until its FIFO sides are cleared
+  logic link_up_clk;
+  logic sample_up_clk;
+  logic sample_fifo_up_clk;
 
   sync_2ff u_sync_link_up_clk (
     .clk   (clk),
     .rst_n (core_rst_n),
-    .d     (link_rst_n),
+    .d     (link_cleared),
     .q     (link_up_clk)
   );
 
@@ -87,34 +154,18 @@ module gusty_core #(
     .q     (sample_up_clk)
   );
 
-  sync_2ff u_sync_core_up_hclk (
-    .clk   (hclk),
-    .rst_n (link_rst_n),
-    .d     (core_rst_n),
-    .q     (core_up_hclk)
-  );
-
-  sync_2ff u_sync_core_up_smp (
-    .clk   (smp_clk),
-    .rst_n (sample_rst_n),
-    .d     (core_rst_n),
-    .q     (core_up_smp)
-  );
-
-  // Core reset into hclk, asserted at once, for the host pin flops
-  logic core_alive_hclk;
-
-  reset_sync u_rst_core_hclk (
-    .clk       (hclk),
-    .rst_in_n  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_alive_hclk)
+  sync_2ff u_sync_sample_fifo_up_clk (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (sample_cleared),
+    .q     (sample_fifo_up_clk)
   );
 
   // Crossing FIFO resets
-  // A FIFO side is held in reset while either domain is. The other domain's
-  // state comes from a scan flop, so test mode takes it out to keep shifting
-  // from resetting the pointers.
+  // A FIFO side is held in reset while its own domain is, and while the other
+  // domain's reset has not been cleared from the far side. The other
+  // domain's state comes from a scan flop, so test mode takes it out to keep
+  // shifting from resetting the pointers.
   logic fifo_core_rst_n;
   logic fifo_link_rst_n;
   logic fifo_sample_clk_rst_n;
@@ -122,7 +173,7 @@ module gusty_core #(
 
   assign fifo_core_rst_n       = core_rst_n && (test_mode || link_up_clk);
   assign fifo_link_rst_n       = link_rst_n && (test_mode || core_up_hclk);
-  assign fifo_sample_clk_rst_n = core_rst_n && (test_mode || sample_up_clk);
+  assign fifo_sample_clk_rst_n = core_rst_n && (test_mode || sample_fifo_up_clk);
   assign fifo_sample_smp_rst_n = sample_rst_n && (test_mode || core_up_smp);
 
   // ==========================================================================
@@ -225,8 +276,9 @@ module gusty_core #(
   );
 
   async_fifo #(
-    .WIDTH      (57),
-    .DEPTH_LOG2 (2)
+    .WIDTH         (57),
+    .DEPTH_LOG2    (2),
+    .WRITE_FALLING (1'b1)
   ) u_sample_fifo (
     .wclk       (smp_clk),
     .wclk_store (smp_clk_gated),
@@ -265,7 +317,6 @@ module gusty_core #(
     .hclk_gated  (hclk_gated),
     .rst_n       (link_rst_n),
     .core_rst    (!core_up_hclk),
-    .core_up     (core_alive_hclk),
     .hin_data    (hin_data),
     .hin_valid   (hin_valid),
     .hin_ready   (hin_ready),

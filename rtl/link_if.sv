@@ -8,7 +8,6 @@ module link_if (
   input  logic       hclk_gated,
   input  logic       rst_n,
   input  logic       core_rst,
-  input  logic       core_up,
 
   input  logic [7:0] hin_data,
   input  logic       hin_valid,
@@ -163,12 +162,10 @@ module link_if (
   assign ready_next = !core_rst
                    && (skid_count_next + (SKID_LOG2 + 1)'(hin_ready) < (SKID_LOG2 + 1)'(1 << SKID_LOG2));
 
-  // The pin flops also clear at once with a core reset
-  logic pin_rst_n;
-  assign pin_rst_n = rst_n && core_up;
-
-  always_ff @(posedge hclk or negedge pin_rst_n) begin
-    if (!pin_rst_n)
+  // A core reset reaches the pin flops only through ready_next and offer, at
+  // an edge of hclk, so a byte moves for the host exactly when it is counted
+  always_ff @(posedge hclk or negedge rst_n) begin
+    if (!rst_n)
       hin_ready <= 1'b0;
     else
       hin_ready <= ready_next;
@@ -226,9 +223,8 @@ module link_if (
   end
 
   // Buffer writes and shifts
-  // A type byte always restarts the copy, which drops a copy cut short by a
-  // core reset even when the reset was too short to be seen here. The buffer
-  // is reset because its front byte drives hout_data while nothing is offered.
+  // A type byte always restarts the copy. The buffer is reset because its
+  // front byte drives hout_data while nothing is offered.
   always_ff @(posedge hclk_gated or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < BUFFER_BYTES; index++)
@@ -245,8 +241,8 @@ module link_if (
   end
 
   // Output pad registers (ungated)
-  always_ff @(posedge hclk or negedge pin_rst_n) begin
-    if (!pin_rst_n) begin
+  always_ff @(posedge hclk or negedge rst_n) begin
+    if (!rst_n) begin
       hout_valid <= 1'b0;
       hout_data  <= '0;
     end else if (out_moved) begin

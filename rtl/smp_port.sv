@@ -43,28 +43,24 @@ module smp_port (
 
   // DDR capture (gated)
   logic [11:0] i_sample;
-  logic [11:0] q_sample;
 
   always_ff @(posedge smp_clk_gated) begin
     i_sample <= smp_data;
   end
 
-  always_ff @(negedge smp_clk_gated) begin
-    q_sample <= smp_data;
-  end
-
   // FIFO write
-  // A sample is complete at the rising edge after its Q. The gate must have
-  // been open at its own rising edge (on_before) and at this one (on), which
-  // also clocks the FIFO storage.
+  // A sample is complete at the falling edge that takes its Q, so the word is
+  // written there with Q straight from the pins. The gate must have been open
+  // at the sample's rising edge (on_before), which also passes this falling
+  // edge to the FIFO storage.
   logic sample_ready;
 
-  assign sample_ready = counted && on && on_before;
+  assign sample_ready = counted && on_before;
   assign w_en         = sample_ready && !w_full;
-  assign w_data       = {trig_flag, count, i_sample, q_sample};
+  assign w_data       = {trig_flag, count, i_sample, smp_data};
 
   // verilator lint_off SYNCASYNCNET
-  a_fifo_never_full: assert property (@(posedge smp_clk) disable iff (!rst_n)
+  a_fifo_never_full: assert property (@(negedge smp_clk) disable iff (!rst_n)
     sample_ready |-> !w_full);
   // verilator lint_on SYNCASYNCNET
 

@@ -101,19 +101,19 @@ from   = ["rst_n", "hrst_n", "smp_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, asserted directly and released through the two-flop reset_sync of their own domain"
 
-# The core's synchronized reset also clears the host pin flops at once
+# The core's synchronized reset into the link and sample domains
 [[crossing]]
 scheme = "reset"
 from   = ["u_core.u_rst_clk.stages[1]"]
-to     = ["u_core.u_rst_core_hclk.stages*"]
+to     = ["u_core.u_rst_core_hclk.stages*", "u_core.u_rst_core_smp.stages*"]
 modes  = ["func"]
-reason = "the core domain's reset asserts hin_ready and hout_valid low at once and is released through the two-flop reset_sync u_rst_core_hclk on hclk"
+reason = "the core domain's reset clears the two-flop reset_sync u_rst_core_hclk on hclk and u_rst_core_smp on smp_clk at once, so a pulse shorter than their clock period or one given while their clock is stopped is held there until two of their own edges have passed"
 
 # Reset state of one domain seen by another
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_rst_clk.stages*", "u_core.u_rst_hclk.stages*", "u_core.u_rst_smp_clk.stages*"]
-reason = "each domain's synchronized reset is passed to the other domains through sync_2ff, so that a crossing FIFO side stays in reset while its other side is"
+from   = ["u_core.u_rst_smp_clk.stages*", "u_core.link_cleared", "u_core.sample_cleared"]
+reason = "the sample domain's reset reaches the sequencer through sync_2ff on clk. link_cleared and sample_cleared fall with the core reset or their own domain's reset and rise once their domain's FIFO sides have been held in reset, and reach clk through sync_2ff, which holds the core sides of the crossing FIFOs in reset until then"
 
 # Sample port clock gate enable, from the sequencer on clk
 [[crossing]]
