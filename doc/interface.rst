@@ -39,7 +39,8 @@ hin_ready         out    east     input link ready
 ================  =====  =======  ==============================================
 
 In functional mode `test_mode` and `scan_en` must be held at 0. The three
-clocks are asynchronous to each other.
+clocks are asynchronous to each other. Each clock may run below its rated
+frequency.
 
 1.2 Pin timing
 -------------------------------------------------------------------------------
@@ -52,8 +53,9 @@ are driven by the equivalent of a sg13g2_buf_4 cell, and every output drives
 pins                              mode    clock      budget
 ================================  ======  =========  ==================================
 smp_data[11:0]                    func    smp_clk    valid from 17 ns after each edge
-                                                     (rising for I, falling for Q) to
-                                                     the next edge of the same sense
+                                                     to the next edge, which takes it
+                                                     (I at the rising edge, Q at the
+                                                     falling edge)
 smp_trig                          func    smp_clk    valid from 17 ns after a rising
                                                      edge to the next rising edge
 hin_data, hin_valid, hout_ready   func    hclk       valid from 10 ns after a rising
@@ -122,7 +124,7 @@ when the test ends, and no other answer. Commands that arrive while BIST runs
 wait, and are answered after BIST_DONE. Packets that report events (RESULT,
 OVERRUN, ABORTED, RESET) are placed between answers at packet boundaries, and
 their order against the answer to a command that arrives at the same time is
-free.
+free. An ABORTED can come ahead of the RESULT of the exchange before it.
 
 The status codes are listed in the next table.
 
@@ -146,8 +148,10 @@ code   name         meaning, and the detail byte
                     detail 0
 =====  ===========  ============================================================
 
-A refused or bad command changes nothing. The payload of a bad packet is
-consumed as its length byte says, so framing is kept.
+Where several codes apply, BAD for the type, length or register address is
+given first, then BUSY, then NO_TWIDDLE, and last BAD for the twiddle index or
+zero pairs. A refused or bad command changes nothing. The payload of a bad
+packet is consumed as its length byte says, so framing is kept.
 
 The twiddle table holds 256 entries. Entry m is cos and sin of 2 pi m / 1024,
 each as round(32767 x value), and is loaded with TWIDDLE packets in order. The
@@ -155,6 +159,7 @@ chip keeps a load pointer. A TWIDDLE packet whose first index is 0 clears the
 twiddles-valid bit and restarts the load. A packet whose first index equals the
 pointer continues it. Any other first index, or one that would run past entry
 255, is BAD. The twiddles-valid bit is set when entry 255 has been written.
+The FFT uses the entries as loaded, whatever their values.
 
 2.4 Result packet
 -------------------------------------------------------------------------------
@@ -190,8 +195,9 @@ address  name           type  reset        content
 0x01     STATUS         RO    0            bit 0 twiddles valid, bit 1 exchange
                                            running, bit 2 BIST running, bit 3
                                            armed, bit 4 last BIST passed, bit 5
-                                           last BIST failed, bit 6 result lost,
-                                           bits 16:8 twiddle load pointer
+                                           last BIST failed, bit 6 result lost
+                                           (cleared by a core reset only), bits
+                                           16:8 twiddle load pointer
 0x02     EXCH_CFG       RW    0x00000001   bits 3:0 pairs per exchange (1 to
                                            15), bit 4 continuous, bit 5 keep
                                            estimates, bits 31:16 capture delay
@@ -232,38 +238,44 @@ alternate, up-chirp first. START arms an exchange. The first trigger sample
 that reaches the armed exchange fixes TRIG, and the first captured sample is
 the one counted TRIG + capture delay. The 2P symbols are captured back to back
 from there. A trigger sample that arrives at least 8 sample periods after the
-ACK of START is seen by the exchange. Samples that arrive while no exchange is
+last byte of the ACK of START has moved is seen by the exchange, and one that
+comes sooner may or may not be seen. Samples that arrive while no exchange is
 armed or capturing are dropped.
 
 With continuous set, the next exchange is armed as soon as the last sample of
 the previous one is captured, and a trigger at least 8 samples after that last
 sample is seen. STOP clears continuous mode: an exchange whose trigger has been
 seen finishes and sends its RESULT, and one still waiting for its trigger is
-ended at once, with no result. A START is answered with ACK. A START with keep
-estimates clear sets both estimates to 0 first.
+ended at once, with no result. STOP leaves EXCH_CFG as it is. ABORTED and
+OVERRUN also end continuous mode. A START is answered with ACK. A START with
+keep estimates clear sets both estimates to 0 first.
 
-The sample port turns off at a STOP, which takes up to three `smp_clk` edges
-to reach it. A START that comes sooner after a STOP is answered with ACK at
-once, but the exchange is armed only when the port has stopped and the
-samples from before the STOP have left the sample FIFO, so that a capture is
-always back to back. Triggers among those samples are not seen.
+The sample port turns off at a STOP once no exchange is left to capture, and
+the STOP takes up to three `smp_clk` edges to reach it. A START that comes
+sooner after a STOP is answered with ACK at once, but the exchange is armed
+only when the port has stopped and the samples from before the STOP have left
+the sample FIFO, so that a capture is always back to back. Triggers among
+those samples are not seen.
 
 The peak unit runs after every pair, and its estimates rotate the symbols that
-follow (spec sections 1.6 and 1.9). An exchange counts as running from the ACK of START
-until its RESULT, OVERRUN or ABORTED packet is queued, and in continuous mode
-until the last exchange after STOP has ended.
+follow (spec sections 1.6 and 1.9). A peak run loads the estimates 532 `clk`
+cycles after the last accumulator write of its pair, and after the last pair
+of an exchange the RESULT is queued 2 cycles later. An exchange counts as
+running from the ACK of START until its RESULT, OVERRUN or ABORTED packet is
+queued, and in continuous mode until the last exchange after STOP has ended.
 
 A symbol that is complete while the FFT still works on the one before it
 cannot be given a buffer. The exchange then ends with STATUS OVERRUN and no
-RESULT. This cannot happen at 13 MS/s or below.
+RESULT. This cannot happen while the 1,024 samples of a symbol last at least
+6,500 `clk` cycles, which at 13 MS/s holds for `clk` at 83 MHz or above.
 
 4.3 Memory BIST
 -------------------------------------------------------------------------------
 
 BIST runs March C- on all 11 memories at once and answers with BIST_DONE. It
-leaves every memory at zero, so the twiddles-valid bit is cleared and the
-accumulators hold zero. The estimates are kept. The memories are numbered for
-the detail byte as the table gives.
+leaves every memory at zero, so the twiddles-valid bit and the load pointer
+are cleared and the accumulators hold zero. The estimates are kept. The
+memories are numbered for the detail byte as the table gives.
 
 ======  ==========  ======  ===========
 number  memory      number  memory
@@ -293,10 +305,13 @@ READ of FREQ_EST or TIME_EST in the cycle   old or new value (order free)
 of a peak run's load
 STOP with no exchange running               ACK, nothing changes
 a symbol complete with no free buffer       OVERRUN, the exchange ends
-a RESULT ready while the previous one is    the newer RESULT is dropped and
-still waiting for the output link           STATUS bit 6 is set
+a RESULT ready while an earlier RESULT      the newer RESULT is dropped and
+still waits behind the packet that the      STATUS bit 6 is set
+output link holds
 event packet and command answer at once     either order, at packet boundaries
 ==========================================  ====================================
+
+A TWIDDLE is judged at its index byte, every other command at its last byte.
 
 5 Resets
 ===============================================================================
@@ -327,11 +342,16 @@ must restart its own framing whenever it asserts `hrst_n`: the first byte
 each way after it is a type byte. Exchanges continue, and a command cut by
 the reset gets no answer. A BIST that is running when `hrst_n` is asserted
 completes and sets STATUS bit 4 or 5, but its BIST_DONE packet is not sent.
+A TWIDDLE cut by the reset keeps the entries that arrived whole, and the load
+pointer counts them. A command whose last byte moved before `hrst_n` fell may
+or may not be carried out, and its answer may come after the reset, ahead of
+later answers.
 
 A sample domain reset (`smp_rst_n`) sets the counter to 0 and drops samples
-while it is held. An exchange that is armed or capturing ends with STATUS
-ABORTED, sent once the symbols already captured have left the datapath. One
-whose capture has ended finishes and sends its RESULT. A START accepted while
+while it is held. An exchange that is armed, in its capture delay or
+capturing ends with STATUS ABORTED, sent once the symbols already captured
+have left the datapath. One whose capture has ended finishes and sends its
+RESULT. A START accepted while
 the sample domain is in reset arms the exchange, which waits for a trigger
 after the reset ends. The sample port's enable passes a two-flop synchronizer
 that the reset clears, so the samples counted 0 and 1 are dropped, and a
@@ -368,17 +388,18 @@ hrst_n       `hin_ready` and `hout_valid`     `hin_ready` rises at most 6 `hclk`
              that arises while the link is
              in reset is dropped.
 smp_rst_n    The counter is held at 0. An     The first two rising edges are
-             exchange that is armed or        dropped, and the next sample is
-             capturing ends with STATUS       counted 0 (section 4.1). An
-             ABORTED, which is sent with      exchange armed by a START while
-             `smp_clk` still stopped. One     the domain was in reset sees a
-             whose capture has ended sends    trigger from the sample counted 2
-             its RESULT.                      on.
+             exchange that is armed, in its   dropped, and the next sample is
+             capture delay or capturing ends  counted 0 (section 4.1). An
+             with STATUS ABORTED, which is    exchange armed by a START while
+             sent with `smp_clk` still        the domain was in reset sees a
+             stopped. One whose capture has   trigger from the sample counted 2
+             ended sends its RESULT.          on.
 ===========  ===============================  ==================================
 
 Note that an event packet is dropped for as long as the host link domain is in
 reset, which with `hclk` stopped lasts until the second `hclk` edge after the
-clock starts again, not only while `hrst_n` is low.
+clock starts again, not only while `hrst_n` is low. STATUS RESET is not
+dropped, and waits until the link leaves reset.
 
 6 Test mode
 ===============================================================================

@@ -336,19 +336,20 @@ the cycle of a symbol's last mixer write to the cycle of its acc_done.
 -------------------------------------------------------------------------------
 
 A symbol takes at most 6,500 cycles from the end of its capture to its last
-accumulator write. The plan is given in the next table. At 13 MS/s a symbol
-arrives every 9,060 cycles, so a quarter of the time is spare, and the peak
-unit has 7,886 cycles between a pair's last accumulator write and the next
-symbol's first.
+accumulator write. The plan is given in the next table, with the peak run that
+follows the last write of a down symbol. At 13 MS/s a symbol arrives every
+9,060 cycles, so a quarter of the time is spare, and the peak unit has 7,886
+cycles between a pair's last accumulator write and the next symbol's first.
 
-======================================================  ======
-step                                                    cycles
-======================================================  ======
-stages 0 to 8, 512 butterflies each and a drain of 25    4,833
-stage 9, one bin a cycle into rotator and accumulator    1,024
-drains and hand-over                                       150
-total                                                    6,007
-======================================================  ======
+============================================================  ======
+step                                                          cycles
+============================================================  ======
+stages 0 to 8, 512 butterflies each and a drain of 25          4,833
+stage 9, one bin a cycle into rotator and accumulator          1,024
+drains and hand-over                                             150
+total to the last accumulator write                            6,007
+peak run, 512 row reads, a drain of 3 and two divisions of 8     531
+============================================================  ======
 
 3 Memories
 ===============================================================================
