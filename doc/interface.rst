@@ -223,8 +223,9 @@ new value, never a mix.
 -------------------------------------------------------------------------------
 
 A sample is the I value presented at a rising edge of `smp_clk` and the Q value
-presented at the falling edge that follows, both 12-bit two's complement. The
-sample counter numbers samples from 0 after the sample domain leaves reset,
+presented at the falling edge that follows, both 12-bit two's complement. A
+sample is passed on at the falling edge that takes its Q, with no later edge
+of `smp_clk`. The sample counter numbers samples from 0 after the sample domain leaves reset,
 and wraps at 2^32. The samples whose I is presented at the first two rising
 edges after `smp_rst_n` rises are not counted and are dropped. A trigger is
 the first sample whose rising edge sees `smp_trig` high after an edge that saw
@@ -334,7 +335,11 @@ loses any command not yet answered. Packet framing is kept in the host link
 domain. An output packet whose first byte has moved is finished after the
 core reset ends, and then a STATUS RESET packet is sent. An input packet that
 the core reset cut is discarded to its end. After the reset the host resends
-any command that had no answer.
+any command that had no answer. The host link sees a core reset of any width
+at its own `hclk` edges, so a byte moves for the chip exactly when it moves
+for the host. `hin_ready` and `hout_valid` fall at the third rising edge of
+`hclk` after `rst_n` falls, or at the fourth when `rst_n` falls just before an
+edge.
 
 A host link reset (`hrst_n`) aborts the packet in progress in both directions
 and discards every packet queued for output, RESULT packets included. The host
@@ -396,8 +401,13 @@ smp_rst_n    The counter is held at 0. An     The first two rising edges are
              ended sends its RESULT.          on.
 ===========  ===============================  ==================================
 
+A core reset given while `hclk` or `smp_clk` is stopped is seen by that
+domain within two rising edges once its clock runs again. Until then
+`hin_ready`, `hout_valid` and `hout_data` keep their levels, and the first
+packet after the reset is STATUS RESET.
+
 Note that an event packet is dropped for as long as the host link domain is in
-reset, which with `hclk` stopped lasts until the second `hclk` edge after the
+reset, which with `hclk` stopped lasts until the third `hclk` edge after the
 clock starts again, not only while `hrst_n` is low. STATUS RESET is not
 dropped, and waits until the link leaves reset.
 

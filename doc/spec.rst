@@ -404,8 +404,16 @@ Crossings use two-flop synchronizers (sync_2ff) and asynchronous FIFOs
 (async_fifo) with Gray-coded pointers. Each crossing is bounded to 8.0 ns
 without clock latency, and its hold is cut in functional mode. Each domain
 has its own reset pin, released through reset_sync, which passes the pin
-straight through in test mode so that shifting never resets a flop. A
-crossing FIFO is held empty while either side is in reset. `func` holds
+straight through in test mode so that shifting never resets a flop. The
+core reset enters the `hclk` and `smp_clk` domains through a reset_sync of
+their own (u_rst_core_hclk, u_rst_core_smp), which holds a pulse of any width
+until that clock has run two edges, and then through sync_2ff, so the host
+link and its pins see it only at `hclk` edges. A crossing FIFO is held empty
+while either side is in reset. A far side clears at its own edges, and the
+core side stays in reset until the far side has been held in reset
+(link_cleared, sample_cleared, passed to `clk` through sync_2ff), so neither
+side restarts against a stale pointer. The sample FIFO is written at the
+falling edge of `smp_clk` that takes Q. `func` holds
 `test_mode` and `scan_en` at 0. `shift` holds `test_mode` at 1 and the resets
 inactive, and times `scan_en` as an input of `scan_clk`, so it covers shift
 and slow capture.

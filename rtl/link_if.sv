@@ -92,18 +92,43 @@ module link_if (
     end
   end
 
-  // A packet that is open while the core is in reset is dropped up to its
-  // last byte, because the packet controller restarts at a type byte.
+  // Core reset seen
+  // The reset is seen two edges after it reaches the first synchronizer
+  // stage, which is after it came. A packet whose type byte moved at this
+  // edge or the one before started after the reset and is kept. An older
+  // open packet was cut, so it is dropped up to its last byte, because the
+  // packet controller restarts at a type byte. This keeps a command sent
+  // as hclk starts again after a core reset given while it was stopped.
+  logic core_rst_before;
+  logic type_forwarded;
+  logic type_before;
+  logic reset_seen;
+  logic young;
+
+  assign reset_seen     = core_rst && !core_rst_before;
+  assign type_forwarded = forward && frame == FRAME_TYPE;
+  assign young          = (in_moved && frame == FRAME_TYPE) || type_before;
+
+  always_ff @(posedge hclk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_rst_before <= 1'b1;
+      type_before     <= 1'b0;
+    end else begin
+      core_rst_before <= core_rst;
+      type_before     <= type_forwarded;
+    end
+  end
+
   always_comb begin
-    if (core_rst)
-      discard_next = (frame_next != FRAME_TYPE);
+    if (reset_seen)
+      discard_next = (frame_next != FRAME_TYPE) && !young;
     else if (frame_next == FRAME_TYPE)
       discard_next = 1'b0;
     else
       discard_next = discard;
   end
 
-  assign forward = in_moved && !discard && !core_rst;
+  assign forward = in_moved && !discard && !(reset_seen && !young);
 
   always_ff @(posedge hclk_in or negedge rst_n) begin
     if (!rst_n) begin
@@ -133,9 +158,10 @@ module link_if (
     if (!rst_n) begin
       skid_write <= '0;
       skid_read  <= '0;
-    end else if (core_rst) begin
-      skid_write <= '0;
-      skid_read  <= '0;
+    end else if (reset_seen) begin
+      // only the young packet's type byte, written at the last edge, is kept
+      skid_write <= skid_write + (SKID_LOG2 + 1)'(forward);
+      skid_read  <= skid_write - (SKID_LOG2 + 1)'(type_before);
     end else begin
       skid_write <= skid_write + (SKID_LOG2 + 1)'(forward);
       skid_read  <= skid_read + (SKID_LOG2 + 1)'(skid_pop);
@@ -276,7 +302,7 @@ module link_if (
 
   a_input_gate_open: assert property (@(posedge hclk) disable iff (!rst_n)
     in_moved || forward || skid_pop || frame_next != frame || in_remaining_next != in_remaining
-    || discard_next != discard || (core_rst && (skid_write != '0 || skid_read != '0)) |-> in_gate_en);
+    || discard_next != discard || reset_seen |-> in_gate_en);
 
   a_skid_room: assert property (@(posedge hclk) disable iff (!rst_n)
     forward |-> skid_count < (SKID_LOG2 + 1)'(1 << SKID_LOG2) || skid_pop);
