@@ -120,6 +120,11 @@ module gusty_tof_tb;
     finish_fail(message);
   endtask
 
+  // uniform on a 1 ps grid
+  function automatic real random_ns(input real low, input real high);
+    return real'($urandom_range(int'(low * 1000.0), int'(high * 1000.0))) / 1000.0;
+  endfunction
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -382,18 +387,30 @@ module gusty_tof_tb;
   // latest rise of hin_ready after a reset pin rises
   real ready_deadline = 0.0;
 
+  // rising hclk edges since rst_n fell, and how many of them the link
+  // outputs may take to fall
+  int core_reset_edges = 0;
+  int link_reset_edges = 0;
+
+  // A run may move the sample point earlier by an output pad delay, so that
+  // the host takes what the board sees at the edge. A new lead is taken up
+  // after a drive point, which stays 4 ns after the edge.
+  real sample_lead = 1.0;
+  real lead_used   = 1.0;
+
   // No sample or drive point is passed while hclk is stopped.
   initial begin : host_link
-    #(HCLK_PERIOD / 2.0 - 1.0);
+    #(HCLK_PERIOD / 2.0 - lead_used);
     forever begin
       if (hclk_parked) begin
         #(HCLK_PERIOD);
         continue;
       end
       link_sample();
-      #5;
+      #(4.0 + lead_used);
       link_drive();
-      #(HCLK_PERIOD - 5.0);
+      lead_used = sample_lead;
+      #(HCLK_PERIOD - 4.0 - lead_used);
     end
   end
 
@@ -555,7 +572,7 @@ module gusty_tof_tb;
         error("hin_ready or hout_valid is unknown");
       if (hout_valid === 1'b1 && $isunknown(hout_data))
         error("hout_data is unknown while hout_valid is high");
-      if (!rst_n || !hrst_n) begin
+      if ((!rst_n && core_reset_edges >= link_reset_edges) || !hrst_n) begin
         if (hin_ready !== 1'b0)
           error("hin_ready is high while a link reset is held");
         if (hout_valid !== 1'b0)
@@ -612,8 +629,52 @@ module gusty_tof_tb;
   endfunction
 
   // ==========================================================================
+  // Output window
+  // ==========================================================================
+  // The host sees hin_ready, hout_valid and hout_data through a pad of 1.89
+  // to 4.49 ns, and they must be valid 12 ns after a rising hclk edge. In the
+  // simulation they may therefore change only up to 7.51 ns after the edge.
+  localparam real PAD_FAST     = 1.89;
+  localparam real PAD_SLOW     = 4.49;
+  localparam real OUTPUT_VALID = 12.0;
+
+  bit         window_check = 1'b0;
+  real        hclk_rise    = 0.0;
+  logic       ready_was;
+  logic       valid_was;
+  logic [7:0] data_was;
+
+  always @(posedge hclk)
+    hclk_rise = $realtime;
+
+  // hout_data counts only while hout_valid is high
+  always @(hin_ready, hout_valid, hout_data) begin
+    real phase;
+    phase = $realtime - hclk_rise;
+    if (window_check && phase > OUTPUT_VALID - PAD_SLOW && phase < HCLK_PERIOD - 0.001) begin
+      if (hin_ready !== ready_was)
+        error($sformatf("hin_ready went to %b %0.2f ns after a rising hclk edge", hin_ready, phase));
+      if (hout_valid !== valid_was)
+        error($sformatf("hout_valid went to %b %0.2f ns after a rising hclk edge", hout_valid, phase));
+      if (hout_data !== data_was && (hout_valid === 1'b1 || valid_was === 1'b1))
+        error($sformatf("hout_data went to %02h %0.2f ns after a rising hclk edge", hout_data, phase));
+    end
+    ready_was = hin_ready;
+    valid_was = hout_valid;
+    data_was  = hout_data;
+  end
+
+  // ==========================================================================
   // Resets
   // ==========================================================================
+  // rising hclk edges since rst_n fell
+  always @(negedge rst_n)
+    core_reset_edges = 0;
+
+  always @(posedge hclk)
+    if (!rst_n)
+      core_reset_edges++;
+
   // Resets are asserted and released 7 ns after a rising hclk edge, between
   // the bench's drive and sample points.
   task automatic at_reset_point();
@@ -628,6 +689,10 @@ module gusty_tof_tb;
 
   task automatic core_reset_assert();
     at_reset_point();
+    core_reset_fall();
+  endtask
+
+  task automatic core_reset_fall();
     report_cut("rst_n");
     rst_n              = 1'b0;
     expect_reset_first = 1'b1;
@@ -1627,6 +1692,274 @@ module gusty_tof_tb;
       error($sformatf("SYMBOL_CYCLES %0d is outside 1 to %0d", value, SYMBOL_LIMIT));
   endtask
 
+  // five READs and a WRITE of EXCH_CFG, all answered
+  task automatic answered_commands(input string what);
+    logic [7:0] reads[5] = '{REG_ID, REG_STATUS, REG_EXCH_CFG, REG_EXCH_COUNT, REG_SYMBOL_CYCLES};
+    packet_t    answer;
+    foreach (reads[i]) begin
+      packet_begin(TYPE_READ);
+      packet_byte(reads[i]);
+      send();
+    end
+    packet_begin(TYPE_WRITE);
+    packet_byte(REG_EXCH_CFG);
+    packet_word(32'hD8ED_002C);
+    send();
+    expect_read_data(REG_ID, ID_VALUE, 32'hFFFF_FFFF, {what, ": READ ID"});
+    repeat (4)
+      wait_answer(answer);
+    wait_answer(answer);
+    check_status(answer, CODE_ACK, TYPE_WRITE, {what, ": WRITE EXCH_CFG"});
+  endtask
+
+  // rst_n after answered commands, with hclk stopped or as a pulse shorter
+  // than an hclk period
+  task automatic crossing_round(input int round, input bit stopped);
+    string what;
+    real   width;
+    int    resets;
+    what = $sformatf("reset_crossing: round %0d, %s", round, stopped ? "hclk stopped" : "short rst_n");
+    answered_commands(what);
+
+    if (stopped) begin
+      hclk_clock_stop();
+      #(random_ns(1000.0, 20000.0));
+      core_reset_fall();
+      width = random_ns(1000.0, 20000.0);
+      #(width);
+      rst_n = 1'b1;
+      #(random_ns(1000.0, 20000.0));
+      packet_begin(TYPE_READ);
+      packet_byte(REG_EXCH_CFG);
+      send(1'b0, 1'b1);
+      packet_begin(TYPE_READ);
+      packet_byte(REG_STATUS);
+      send();
+      hclk_clock_start();
+      ready_deadline = hclk_resumed + READY_CYCLES * HCLK_PERIOD + 0.01;
+    end
+    else begin
+      // The pulse lies between two sample points, because a sample point
+      // with rst_n low expects the link pins low.
+      width = random_ns(1.0, 15.0);
+      @(hclk_drive);
+      #(HCLK_PERIOD - 4.0 - lead_used + 0.1 + random_ns(0.0, HCLK_PERIOD - 0.2 - width));
+      core_reset_fall();
+      #(width);
+      rst_n          = 1'b1;
+      ready_deadline = $realtime + READY_CYCLES * HCLK_PERIOD + 0.01;
+      packet_begin(TYPE_READ);
+      packet_byte(REG_EXCH_CFG);
+      send();
+      packet_begin(TYPE_READ);
+      packet_byte(REG_STATUS);
+      send();
+    end
+    $display("%s: rst_n low for %0.3f ns", what, width);
+
+    expect_read_data(REG_EXCH_CFG, 32'h1, 32'hFFFF_FFFF, {what, ": EXCH_CFG after rst_n"});
+    expect_read_data(REG_STATUS, 32'h0, 32'h0001_FFFF, {what, ": STATUS after rst_n"});
+    repeat (40) @(hclk_drive);
+    resets = 0;
+    foreach (events[i])
+      if (events[i].kind == TYPE_STATUS && events[i].payload[15:0] == {8'h00, CODE_RESET})
+        resets++;
+      else
+        error($sformatf("%s: unexpected event packet %s", what, describe(events[i])));
+    events.delete();
+    if (resets != 1)
+      error($sformatf("%s: %0d STATUS RESET packets, expected one", what, resets));
+    foreach (answers[i])
+      error($sformatf("%s: answer left over: %s", what, describe(answers[i])));
+    answers.delete();
+  endtask
+
+  // A finished exchange, then core resets that hclk does not see run. The
+  // short pulses are cheap and hit a narrow window, so they get more rounds.
+  task automatic test_reset_crossing();
+    run_case("reset");
+    for (int round = 0; round < 12; round++)
+      crossing_round(round, round % 4 == 0);
+  endtask
+
+  // rst_n 0.3 to 1.8 ns before the edge that moves a byte of a TWIDDLE
+  task automatic edge_cut_input(input int round);
+    string what;
+    int    position;
+    real   lead;
+    what     = $sformatf("reset_edge: round %0d, input link", round);
+    position = $urandom_range(1, 250);
+    lead     = random_ns(0.3, 1.8);
+    packet_begin(TYPE_TWIDDLE);
+    packet_byte(8'h00);
+    for (int j = 0; j < 63; j++)
+      packet_word(twiddle[j][31:0]);
+    send();
+    do
+      @(hclk_drive);
+    while (!(hin_valid && hin_ready === 1'b1 && in_state != 0 && in_count == position));
+    #(HCLK_PERIOD - 4.0 - lead);
+    $display("%s: rst_n falls %0.3f ns before byte %0d moves, pad %0.3f ns", what, lead, position, lead_used);
+    core_reset_fall();
+    repeat ($urandom_range(2, 8))
+      @(hclk_drive);
+    core_reset_release();
+    expect_event(CODE_RESET, {what, ": after the cut TWIDDLE"});
+    expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, {what, ": READ ID after STATUS RESET"});
+  endtask
+
+  // rst_n 0.3 to 1.8 ns before the edge that moves one of bytes 1 to 5 of a
+  // READ_DATA
+  task automatic edge_cut_output(input int round);
+    string what;
+    int    position;
+    real   lead;
+    what     = $sformatf("reset_edge: round %0d, output link", round);
+    position = $urandom_range(1, 5);
+    lead     = random_ns(0.3, 1.8);
+    packet_begin(TYPE_READ);
+    packet_byte(REG_ID);
+    send();
+    do
+      @(hclk_drive);
+    while (!(hout_valid === 1'b1 && hout_ready && out_state != 0 && out_packet.kind == TYPE_READ_DATA &&
+             (out_state == 1 ? 1 : out_count + 2) == position));
+    #(HCLK_PERIOD - 4.0 - lead);
+    $display("%s: rst_n falls %0.3f ns before byte %0d moves, pad %0.3f ns", what, lead, position, lead_used);
+    core_reset_fall();
+    repeat ($urandom_range(2, 8))
+      @(hclk_drive);
+    core_reset_release();
+    expect_read_data(REG_ID, ID_VALUE, 32'hFFFF_FFFF, {what, ": READ_DATA cut by rst_n"});
+    expect_event(CODE_RESET, {what, ": after the READ_DATA"});
+    expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, {what, ": READ ID after STATUS RESET"});
+  endtask
+
+  // Core resets just ahead of a byte's edge, taken through the pad delay.
+  // The link outputs fall at the third rising hclk edge after rst_n, or the
+  // fourth when rst_n falls just before an edge, as it always does here.
+  task automatic test_reset_edge();
+    tx_gap_max       = 0;
+    rx_ready_percent = 100;
+    window_check     = 1'b1;
+    link_reset_edges = 4;
+    for (int round = 0; round < 8; round++) begin
+      sample_lead = random_ns(PAD_FAST, PAD_SLOW);
+      repeat (2)
+        @(hclk_drive);
+      if (round % 2 == 0)
+        edge_cut_input(round);
+      else
+        edge_cut_output(round);
+    end
+    window_check     = 1'b0;
+    link_reset_edges = 0;
+    sample_lead      = 1.0;
+    tx_gap_max       = 3;
+    rx_ready_percent = 70;
+  endtask
+
+  // The reset case runs with capture delay 0. Its samples are moved so that
+  // the same lines are captured behind a trigger on the 12th rising edge
+  // after the ACK of START, so the RESULT is the case's with RTD = TAU.
+  // smp_clk stops after the falling edge that presents Q of the last sample,
+  // and with pulse set smp_rst_n is pulsed while it is stopped.
+  task automatic stopped_capture(input bit pulse);
+    string        what;
+    logic [191:0] result;
+    logic [25:0]  source [$];
+    int           shift;
+    int           trigger;
+    int           last_line;
+    real          last_edge;
+    real          limit;
+    real          restart;
+    packet_t      packet;
+
+    what = pulse ? "sample_stop: smp_rst_n pulsed" : "sample_stop: smp_clk stopped";
+    load_case("reset");
+    result = expected_payload(0);
+    if (result[63:32] !== 32'(delay_of(cfg(0)) * 64) + {{16{result[127]}}, result[127:112]})
+      fatal("reset case: RTD is not capture delay x 64 + TAU");
+    result[63:32] = {{16{result[127]}}, result[127:112]};
+    for (int i = 0; i < 24; i++)
+      expected[0][191 - 8*i -: 8] = result[8*i +: 8];
+    for (int line = 0; line < case_lines; line++) begin
+      samples[line][24] = 1'b0;
+      source.push_back(samples[line]);
+    end
+
+    sample_reset();
+    smp_half     = real'(cfg(2)) / 1000.0;
+    case_timeout = 2.0 * smp_half * real'(case_lines) + 300000.0;
+    if (smp_parked)
+      smp_clock_start();
+    repeat (4) @(posedge smp_clk);
+    write_register(REG_EXCH_CFG, 32'h0000_0001, CODE_ACK, {what, ": WRITE EXCH_CFG"});
+    sample_release();
+    wait_line(2);
+    simple_command(TYPE_START, CODE_ACK, TYPE_START, {what, ": START"});
+
+    // capture moved behind the new trigger
+    trigger    = smp_line + 11;
+    shift      = capture_line(0) - trigger;
+    case_lines = source.size() - shift;
+    for (int line = smp_line + 1; line < case_lines; line++) begin
+      samples[line]     = line + shift >= 0 ? source[line + shift] : '0;
+      samples[line][24] = line >= trigger && line < trigger + 4;
+    end
+
+    last_line = trigger + 2047;
+    wait (smp_line == last_line + 1);
+    smp_run = 1'b0;
+    wait (smp_parked);
+    last_edge = $realtime;
+    if (smp_line != last_line + 1)
+      fatal($sformatf("%s: smp_clk stopped after line %0d, not %0d", what, smp_line - 1, last_line));
+    $display("%s: trigger on line %0d, smp_clk stopped at %0.1f ns after Q of line %0d", what, trigger,
+             last_edge, last_line);
+
+    if (pulse) begin
+      #(random_ns(200.0, 2000.0));
+      $display("%s: smp_rst_n falls %0.1f ns after the last edge", what, $realtime - last_edge);
+      sample_reset();
+      #(random_ns(30.0, 1000.0));
+      smp_rst_n = 1'b1;
+    end
+
+    // The last symbol takes at most SYMBOL_LIMIT core cycles and the peak run
+    // 534 up to the RESULT, which then crosses the link in about 2 us.
+    limit = last_edge + real'(SYMBOL_LIMIT + 1024) * clk_period + 5000.0;
+    while (events.size() == 0 && $realtime < limit)
+      @(hclk_drive);
+    if (events.size() == 0) begin
+      error($sformatf("%s: no RESULT within %0.1f us of the last sample", what, (limit - last_edge) / 1000.0));
+      restart = $realtime;
+      smp_clock_start();
+      wait_event(packet, case_timeout);
+      $display("%s: %s only %0.1f ns after smp_clk started again", what, describe(packet), $realtime - restart);
+    end
+    else begin
+      packet = events.pop_front();
+      $display("%s: %s %0.0f core cycles after the last sample", what, describe(packet),
+               ($realtime - last_edge) / clk_period);
+    end
+    compare_result(packet, 0, trigger - 2);
+
+    if (smp_parked)
+      smp_clock_start();
+    repeat (40) @(hclk_drive);
+    foreach (events[i])
+      error($sformatf("%s: unexpected event packet %s", what, describe(events[i])));
+    events.delete();
+    expect_register(REG_STATUS, TWIDDLES_FULL, 32'h0001_FF0E, {what, ": STATUS after the exchange"});
+  endtask
+
+  task automatic test_sample_stop();
+    stopped_capture(1'b0);
+    stopped_capture(1'b1);
+  endtask
+
   // ==========================================================================
   // Watchdog and run selection
   // ==========================================================================
@@ -1644,7 +1977,9 @@ module gusty_tof_tb;
     case (test_name)
       "workload",
       "offset",
-      "overrun":      watchdog_ns = 1500000.0;
+      "overrun",
+      "reset_crossing",
+      "sample_stop":  watchdog_ns = 1500000.0;
       "reset_sample": watchdog_ns = 2000000.0;
       "partial":      watchdog_ns = 4000000.0;
       default:        watchdog_ns = 1000000.0;
@@ -1667,6 +2002,9 @@ module gusty_tof_tb;
       "overrun":      test_overrun();
       "refused":      test_refused();
       "offset":       test_offset();
+      "reset_crossing": test_reset_crossing();
+      "reset_edge":   test_reset_edge();
+      "sample_stop":  test_sample_stop();
       default:        fatal($sformatf("unknown run '%s'", test_name));
     endcase
     finish_pass();
