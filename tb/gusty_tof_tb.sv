@@ -1960,6 +1960,94 @@ module gusty_tof_tb;
     stopped_capture(1'b1);
   endtask
 
+  // An answer offered with hout_ready low, so that its type byte has not
+  // moved, and a command of which only the type byte has moved, both cut by
+  // rst_n. The answer is a READ_DATA or the STATUS of a STOP, and the command
+  // a WRITE of EXCH_CFG or a READ.
+  task automatic held_round(input int round);
+    string      what;
+    logic [7:0] answer_kind;
+    real        limit;
+    what = $sformatf("reset_held: round %0d", round);
+
+    // answer waiting at its type byte
+    rx_ready_percent = 0;
+    if (round % 2 == 0) begin
+      answer_kind = TYPE_READ_DATA;
+      packet_begin(TYPE_READ);
+      packet_byte(REG_ID);
+    end
+    else begin
+      answer_kind = TYPE_STATUS;
+      packet_begin(TYPE_STOP);
+    end
+    send();
+    limit = $realtime + 20000.0;
+    while (hout_valid !== 1'b1) begin
+      @(hclk_drive);
+      if ($realtime > limit)
+        fatal({what, ": answer not offered"});
+    end
+
+    // command stopped after its type byte
+    if (round < 2) begin
+      packet_begin(TYPE_WRITE);
+      packet_byte(REG_EXCH_CFG);
+      packet_word(32'h0008_0003);
+    end
+    else begin
+      packet_begin(TYPE_READ);
+      packet_byte(REG_STATUS);
+    end
+    tx_stop_at = 1;
+    send();
+    while (!tx_hold) begin
+      @(hclk_drive);
+      if ($realtime > limit)
+        fatal({what, ": type byte of the command not taken"});
+    end
+    repeat ($urandom_range(3, 8))
+      @(hclk_drive);
+    if (out_state != 0 || hout_valid !== 1'b1 || hout_data !== answer_kind)
+      fatal({what, ": the answer no longer waits at its type byte"});
+
+    // rst_n is held past the fall of the link outputs, because the hold
+    // check excuses a dropped byte only at a sample point that sees rst_n low
+    core_reset_assert();
+    repeat ($urandom_range(4, 10))
+      @(hclk_drive);
+    core_reset_release();
+
+    // hout_ready rises and the command is finished once hin_ready is back
+    while (hin_ready !== 1'b1)
+      @(hclk_drive);
+    tx_hold          = 1'b0;
+    rx_ready_percent = 70;
+    expect_event(CODE_RESET, {what, ": after the cut answer"});
+    while (in_state != 0 || tx_queue.size() != 0)
+      @(hclk_drive);
+    expect_register(REG_EXCH_CFG, 32'h1, 32'hFFFF_FFFF, {what, ": EXCH_CFG after rst_n"});
+
+    repeat (40)
+      @(hclk_drive);
+    foreach (events[i])
+      error($sformatf("%s: unexpected event packet %s", what, describe(events[i])));
+    events.delete();
+    foreach (answers[i])
+      error($sformatf("%s: answer left over: %s", what, describe(answers[i])));
+    answers.delete();
+  endtask
+
+  // rst_n falls 7 ns after a rising hclk edge, so the link outputs fall at
+  // the third edge
+  task automatic test_reset_held();
+    link_reset_edges = 3;
+    for (int round = 0; round < 4; round++)
+      held_round(round);
+    link_reset_edges = 0;
+    rx_ready_percent = 70;
+  endtask
+
   // ==========================================================================
   // Watchdog and run selection
   // ==========================================================================
@@ -2005,6 +2093,7 @@ module gusty_tof_tb;
       "reset_crossing": test_reset_crossing();
       "reset_edge":   test_reset_edge();
       "sample_stop":  test_sample_stop();
+      "reset_held":   test_reset_held();
       default:        fatal($sformatf("unknown run '%s'", test_name));
     endcase
     finish_pass();
