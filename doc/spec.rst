@@ -623,11 +623,14 @@ resizes it to drive 2, or drive 4 where it feeds buffers.
 
 The tree builder balances on its own estimate of the banks' delays. A
 scripted stage (flow/clock_balance.tcl) then times the tree on placement
-parasitics at the slow corner and moves each inferred gate whose bank's mean
-arrival lies more than 0.10 ns from the median of clk's sinks one level up
-(a late bank) or down (an early one), where the net has room under the
-fanout limit and the move brings the bank nearer the median. A buffer left
-without loads is removed. Skew is measured on the final routed tree. The
+parasitics at the slow corner and moves each inferred gate or leaf buffer
+whose flops' mean arrival lies more than 0.05 ns from the median of clk's
+sinks one level up (late) or down (early), where the net has room under the
+fanout limit and the move brings its flops nearer the median. A move also
+loads the net that it joins and delays that net's other sinks, so each move
+is timed alone and kept only where the spread of clk's sinks shrinks, in up
+to three passes. A buffer left without loads is removed. Skew is measured
+on the final routed tree. The
 SRAM clock pins are scheduled early on branches of their own (section
 5.4.1), and no delay cell is added on any branch.
 

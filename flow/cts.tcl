@@ -126,8 +126,8 @@ puts [format "clock tree: %d inferred gates, %d as leaves, %d wide banks, %d ban
   [llength $inferred_gates] [llength $leaf_gates] [llength $wide_gates] $resized]
 
 # The tree builder balances on its own estimate of the banks' delays. A
-# scripted stage then moves the gates whose banks stand furthest from the
-# median arrival a level up or down the tree (spec 5.4).
+# scripted stage then moves the gates and leaf buffers whose flops stand
+# furthest from the median arrival a level up or down the tree (spec 5.4).
 source flow/clock_balance.tcl
 
 # The builder and the balancing stage keep the platform's wire estimates,
