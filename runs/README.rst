@@ -105,4 +105,7 @@ run    date        commit   stage         WNS ns   TNS ns  hold    overflow  DRC
                                                                                                 alone, FAIL on it at --release; 323 hold
                                                                                                 cells, ECO equal to sign-off, power
                                                                                                 below 1.3
+037    2026-12-22  4c78e6d  sign-off      +1.441   0.000   +0.054  0         0      602,361     resets across domains and the sample write
+                                                                                                mended: open on two kept runs of the bench;
+                                                                                                clk skew 0.394, power above 1.4's
 =====  ==========  =======  ============  =======  ======  ======  ========  =====  ==========  ==========================================
