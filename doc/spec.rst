@@ -629,9 +629,9 @@ sinks one level up (late) or down (early), where the net has room under the
 fanout limit and the move brings its flops nearer the median. A move also
 loads the net that it joins and delays that net's other sinks, so each move
 is timed alone and kept only where the spread of clk's sinks shrinks, in up
-to three passes. A buffer left without loads is removed. Skew is measured
-on the final routed tree. The
-SRAM clock pins are scheduled early on branches of their own (section
+to three passes. A buffer left without loads is removed. Clock gates move
+ahead of the delay buffers that feed them alone (section 5.4.4). Skew is
+measured on the final routed tree. The SRAM clock pins are scheduled early on branches of their own (section
 5.4.1), and no delay cell is added on any branch.
 
 Skew bounds come from the hold and setup budgets, in slow-corner skew as
@@ -831,6 +831,37 @@ strength for slow edges on late clk paths, and the 0.10 ns hold aims after
 the tree and at global route. Without them the routed trials reached setup
 of +1.01 to +1.10 ns and hold of +0.051 to +0.052 ns in the open timer
 (run 035).
+
+5.4.4 Gates ahead of delay buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder balances a short branch with buffers that drive nothing
+but the next buffer. Where such a chain ends at a clock gate, it toggles at
+every edge of clk whether the gate is open or not, and in idle it is part of
+the tree to the gates. A scripted stage (flow/gate_first.tcl) moves each
+gate, unit or inferred, to the head of the chain that feeds it alone, so
+that the chain follows the gate and stops with it. No cell is added: the
+gate now drives the chain's first buffer and the chain's last buffer drives
+the gate's old load. The drive-1 gate was slow on that load, so a moved
+branch comes earlier; the chain's buffers take the smallest drives (1 to 4
+inside the chain, 1 to 8 for the last) that keep the mean arrival behind
+the gate within 0.03 ns of its old value, and a gate for which no drive
+does stays where it is. A gate stays where it is, too, when the net at the
+head of its chain also feeds flop or macro clock pins. The stage runs after
+the tree builder and ahead of the balancing stage, leaving out the three
+SRAM gates, and again after the SRAM branches are built (section 5.4.1), so
+that an SRAM clock pin keeps its time behind its gate. The gate's own clock
+pin comes earlier by the chain's delay, which its enable's setup check pays.
+
+On the placement of the mended RTL the stage moved 24 of the 28 gates that
+had such a chain, ahead of 27 buffers; the unit gates of the FFT, the
+sequencer's control and data registers and the link logic stayed, their
+branches 0.03 to 0.07 ns early at any drive. Idle power fell from 1.212 to
+1.157 mW and clk's flop skew from 0.394 to 0.345 ns at the slow corner
+(trial on the placement of run 037; run 038 for the signed-off figures).
+Moving every gate after the balancing stage with no bound on the shift
+saved 0.09 mW in idle but left 0.50 ns of skew after routing, and a bound
+of 0.08 ns ahead of the balancing stage left 0.40 ns.
 
 5.5 Power targets of release 1.2
 -------------------------------------------------------------------------------

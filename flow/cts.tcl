@@ -125,6 +125,13 @@ if {[llength $behind] > 0} {
 puts [format "clock tree: %d inferred gates, %d as leaves, %d wide banks, %d bank roots resized" \
   [llength $inferred_gates] [llength $leaf_gates] [llength $wide_gates] $resized]
 
+# Clock gates move ahead of the delay buffers that feed them alone, so that
+# those buffers stop with the gate (spec 5.4.4). The gates of the SRAM
+# branches wait until sram_clock.tcl has built those branches, so that the
+# SRAM clock pins keep their time behind the gate.
+set gate_first_skip {u_core.u_cg_bufs.u_cell u_core.u_cg_accs.u_cell u_core.u_cg_twiddle.u_cell}
+source flow/gate_first.tcl
+
 # The tree builder balances on its own estimate of the banks' delays. A
 # scripted stage then moves the gates and leaf buffers whose flops stand
 # furthest from the median arrival a level up or down the tree (spec 5.4).
@@ -137,6 +144,11 @@ source flow/wire_rc.tcl
 
 # The SRAM clock pins are scheduled early (spec 5.4.1) on branches of their own.
 source flow/sram_clock.tcl
+
+# The gates of the SRAM branches, and those that lost a sibling to them,
+# move ahead of the buffers that feed them alone.
+set gate_first_skip {}
+source flow/gate_first.tcl
 
 # ----------------------------------------------------------------------------
 # Timing on propagated clocks
