@@ -504,7 +504,12 @@ foreach clock $clocks {
 
 # The timer gives a pin's arrival as the worst over all corners. The
 # arrival at one corner is the worst of the paths whose tag names that
-# corner's scene, and the worst of those must be the timer's own figure.
+# corner's scene, and the worst of those must be the timer's own figure,
+# within path_tolerance ns. The timer's figure for a pin and its own paths'
+# figures can differ by tens of femtoseconds: in run 038 the falling path
+# into an inferred gate's GATE pin in shift mode read 0.04 ps below the
+# pin's slack. A path that the reading missed differs by far more.
+set path_tolerance 1e-4
 proc corner_arrival {pin edge corner} {
   set name [get_full_name $pin],$edge
   if {![info exists ::arrivals($name)]} {
@@ -526,7 +531,7 @@ proc corner_arrival {pin edge corner} {
       }
       sta::VertexPathIterator_finish $paths
       set values [lmap {scene arrival} [array get found] {set arrival}]
-      if {[llength $values] == 0 || abs([tcl::mathfunc::max {*}$values] - $worst) > 1e-5} {
+      if {[llength $values] == 0 || abs([tcl::mathfunc::max {*}$values] - $worst) > $::path_tolerance} {
         fail "the arrivals at [get_full_name $pin] by corner ([array get found]) miss the timer's $worst ns"
       }
       set ::arrivals($name) [array get found]
@@ -660,8 +665,8 @@ proc median {values} {
 
 # ---- Inferred gates --------------------------------------------------------
 
-# Setup slack at one corner, read from the paths as corner_arrival does. An
-# unconstrained pin has none.
+# Setup slack at one corner, read from the paths as corner_arrival does,
+# with the same tolerance. An unconstrained pin has none.
 proc corner_slack {pin corner} {
   set worst [get_property $pin slack_max]
   if {![string is double -strict $worst] || abs($worst) > 1e6} {
@@ -684,7 +689,7 @@ proc corner_slack {pin corner} {
     sta::VertexPathIterator_finish $paths
   }
   set values [lmap {scene slack} [array get found] {set slack}]
-  if {[llength $values] == 0 || abs([tcl::mathfunc::min {*}$values] - $worst) > 1e-5} {
+  if {[llength $values] == 0 || abs([tcl::mathfunc::min {*}$values] - $worst) > $::path_tolerance} {
     fail "the slacks at [get_full_name $pin] by corner ([array get found]) miss the timer's $worst ns"
   }
   return [expr {[info exists found($corner)] ? $found($corner) : ""}]
