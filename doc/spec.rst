@@ -631,8 +631,9 @@ loads the net that it joins and delays that net's other sinks, so each move
 is timed alone and kept only where the spread of clk's sinks shrinks, in up
 to three passes. A buffer left without loads is removed. Clock gates move
 ahead of the delay buffers that feed them alone (section 5.4.4). Skew is
-measured on the final routed tree. The SRAM clock pins are scheduled early on branches of their own (section
-5.4.1), and no delay cell is added on any branch.
+measured on the final routed tree. The SRAM clock pins are scheduled early
+on branches of their own (section 5.4.1), and no delay cell is added on any
+branch.
 
 Skew bounds come from the hold and setup budgets, in slow-corner skew as
 `make clock-tree` measures it:
@@ -853,15 +854,16 @@ SRAM gates, and again after the SRAM branches are built (section 5.4.1), so
 that an SRAM clock pin keeps its time behind its gate. The gate's own clock
 pin comes earlier by the chain's delay, which its enable's setup check pays.
 
-On the placement of the mended RTL the stage moved 24 of the 28 gates that
-had such a chain, ahead of 27 buffers; the unit gates of the FFT, the
-sequencer's control and data registers and the link logic stayed, their
-branches 0.03 to 0.07 ns early at any drive. Idle power fell from 1.212 to
-1.157 mW and clk's flop skew from 0.394 to 0.345 ns at the slow corner
-(trial on the placement of run 037; run 038 for the signed-off figures).
-Moving every gate after the balancing stage with no bound on the shift
-saved 0.09 mW in idle but left 0.50 ns of skew after routing, and a bound
-of 0.08 ns ahead of the balancing stage left 0.40 ns.
+In run 038 the stage moved 24 of the 28 gates that had such a chain, ahead
+of 27 buffers; the unit gates of the FFT, the sequencer's control and data
+registers and the link logic stayed, their branches 0.03 to 0.07 ns early
+at any drive. Against run 037, on the same placement, idle power fell from
+1.212 to 1.157 mW, partial load from 5.335 to 5.279 mW, full load from
+14.862 to 14.813 mW, and clk's flop skew from 0.394 to 0.345 ns at the slow
+corner. In trials on that placement, moving every gate after the balancing
+stage with no bound on the shift saved 0.09 mW in idle but left 0.50 ns of
+skew after routing, and a bound of 0.08 ns ahead of the balancing stage
+left 0.40 ns (run 038, section 2).
 
 5.5 Power targets of release 1.2
 -------------------------------------------------------------------------------

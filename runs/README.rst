@@ -108,4 +108,7 @@ run    date        commit   stage         WNS ns   TNS ns  hold    overflow  DRC
 037    2026-12-22  4c78e6d  sign-off      +1.441   0.000   +0.054  0         0      602,361     resets across domains and the sample write
                                                                                                 mended: open on two kept runs of the bench;
                                                                                                 clk skew 0.394, power above 1.4's
+038    2026-12-22  aef341c  sign-off      +1.403   0.000   +0.052  0         0      603,589     gates ahead of their delay chains: clk
+                                                                                                skew 0.345 within its bound, idle power
+                                                                                                1.157 mW, still above 1.4's; open as 037
 =====  ==========  =======  ============  =======  ======  ======  ========  =====  ==========  ==========================================
