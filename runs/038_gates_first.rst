@@ -167,6 +167,13 @@ the gates takes 0.576 mW in idle against 0.443 mW in 1.4, most of it the
 chains in front of the ungated crossing flops and the four gates that
 stayed, which follow from the later tree of section 1.
 
+With runs/signoff.csv committed from this run (commit 216728c), sign-off
+was run again on the same build with `--only design,size,bench,placement,
+routing,slack,power,constrained,exceptions,record`, in a folder of its own:
+``PASS  record  19 of 19 items passed``, bench open on the same two runs.
+CI ran through .ci/run with an empty HOME in a fresh clone of 216728c and
+passed (6 passed, 166 s).
+
 5 Not checked
 ===============================================================================
 
