@@ -413,7 +413,9 @@ while either side is in reset. A far side clears at its own edges, and the
 core side stays in reset until the far side has been held in reset
 (link_cleared, sample_cleared, passed to `clk` through sync_2ff), so neither
 side restarts against a stale pointer. The sample FIFO is written at the
-falling edge of `smp_clk` that takes Q. `func` holds
+falling edge of `smp_clk` that takes Q, and only while the port is still on
+after the sample's rising edge, so no sample arrives after the sequencer has
+seen the port stop. `func` holds
 `test_mode` and `scan_en` at 0. `shift` holds `test_mode` at 1 and the resets
 inactive, and times `scan_en` as an input of `scan_clk`, so it covers shift
 and slow capture.

@@ -52,10 +52,11 @@ module smp_port (
   // A sample is complete at the falling edge that takes its Q, so the word is
   // written there with Q straight from the pins. The gate must have been open
   // at the sample's rising edge (on_before), which also passes this falling
-  // edge to the FIFO storage.
+  // edge to the FIFO storage. The port must still be on after that edge, so
+  // no word lands once the sequencer can count the port as stopped.
   logic sample_ready;
 
-  assign sample_ready = counted && on_before;
+  assign sample_ready = counted && on && on_before;
   assign w_en         = sample_ready && !w_full;
   assign w_data       = {trig_flag, count, i_sample, smp_data};
 
