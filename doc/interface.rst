@@ -334,8 +334,12 @@ twiddles-valid bit, the estimates and every register to its reset value, and
 loses any command not yet answered. Packet framing is kept in the host link
 domain. An output packet whose first byte has moved is finished after the
 core reset ends, and then a STATUS RESET packet is sent. An input packet that
-the core reset cut is discarded to its end. After the reset the host resends
-any command that had no answer. The host link sees a core reset of any width
+the core reset cut is discarded to its end. A command whose type byte moves
+after `rst_n` falls, while `hin_ready` is still high, is carried out after the
+reset and answered after STATUS RESET. One whose type byte moves at the first
+`hclk` edge after `rst_n` falls just before that edge may instead be lost.
+After the reset the host resends any command sent before `rst_n` fell that had
+no answer. The host link sees a core reset of any width
 at its own `hclk` edges, so a byte moves for the chip exactly when it moves
 for the host. `hin_ready` and `hout_valid` fall at the third rising edge of
 `hclk` after `rst_n` falls, or at the fourth when `rst_n` falls just before an
