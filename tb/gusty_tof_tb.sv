@@ -390,7 +390,7 @@ module gusty_tof_tb;
   // rising hclk edges since rst_n fell, and how many of them the link
   // outputs may take to fall
   int core_reset_edges = 0;
-  int link_reset_edges = 0;
+  int link_reset_edges = 3;
 
   // A run may move the sample point earlier by an output pad delay, so that
   // the host takes what the board sees at the edge. A new lead is taken up
@@ -667,9 +667,15 @@ module gusty_tof_tb;
   // ==========================================================================
   // Resets
   // ==========================================================================
-  // rising hclk edges since rst_n fell
-  always @(negedge rst_n)
+  // The link outputs fall at the third rising hclk edge after rst_n falls,
+  // or at the fourth when rst_n falls less than RESET_NEAR_EDGE before an
+  // edge of a running hclk.
+  localparam real RESET_NEAR_EDGE = 2.0;
+
+  always @(negedge rst_n) begin
     core_reset_edges = 0;
+    link_reset_edges = !hclk_parked && hclk_rise + HCLK_PERIOD - $realtime < RESET_NEAR_EDGE ? 4 : 3;
+  end
 
   always @(posedge hclk)
     if (!rst_n)
@@ -1842,7 +1848,6 @@ module gusty_tof_tb;
     tx_gap_max       = 0;
     rx_ready_percent = 100;
     window_check     = 1'b1;
-    link_reset_edges = 4;
     for (int round = 0; round < 8; round++) begin
       sample_lead = random_ns(PAD_FAST, PAD_SLOW);
       repeat (2)
@@ -1853,7 +1858,6 @@ module gusty_tof_tb;
         edge_cut_output(round);
     end
     window_check     = 1'b0;
-    link_reset_edges = 0;
     sample_lead      = 1.0;
     tx_gap_max       = 3;
     rx_ready_percent = 70;
@@ -2041,10 +2045,8 @@ module gusty_tof_tb;
   // rst_n falls 7 ns after a rising hclk edge, so the link outputs fall at
   // the third edge
   task automatic test_reset_held();
-    link_reset_edges = 3;
     for (int round = 0; round < 4; round++)
       held_round(round);
-    link_reset_edges = 0;
     rx_ready_percent = 70;
   endtask
 
