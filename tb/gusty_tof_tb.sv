@@ -2072,6 +2072,7 @@ module gusty_tof_tb;
       "sample_stop":  watchdog_ns = 1500000.0;
       "reset_sample": watchdog_ns = 2000000.0;
       "partial":      watchdog_ns = 4000000.0;
+      "trigger":      watchdog_ns = 12000000.0;
       default:        watchdog_ns = 1000000.0;
     endcase
     $display("run %s, clk period %0.3f ns, cases from %s", test_name, clk_period, cases_path);
