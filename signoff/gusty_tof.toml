@@ -159,18 +159,6 @@ names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to the next, open while the clock of the flop ahead of them is low"
 
 # ----------------------------------------------------------------------------
-# Bench
-# ----------------------------------------------------------------------------
-
-# Runs beyond the twelve that design.json may list: resets that a domain sees
-# late or that find a packet at its type byte, and the last sample before
-# smp_clk stops
-[[extra_bench]]
-top      = "gusty_tof_tb"
-files    = ["tb/gusty_tof_tb.sv"]
-plusargs = ["+test=reset_crossing", "+test=reset_edge", "+test=sample_stop", "+test=reset_held"]
-
-# ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
 

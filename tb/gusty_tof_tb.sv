@@ -999,6 +999,7 @@ module gusty_tof_tb;
       error($sformatf("unexpected event packet: %s", describe(events[i])));
     if (errors != 0)
       finish_fail($sformatf("%0d errors", errors));
+    $display("run %s ends at %0.1f us", test_name, $realtime / 1000.0);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1780,10 +1781,9 @@ module gusty_tof_tb;
     answers.delete();
   endtask
 
-  // A finished exchange, then core resets that hclk does not see run. The
+  // Core resets that hclk does not see run, after a finished exchange. The
   // short pulses are cheap and hit a narrow window, so they get more rounds.
   task automatic test_reset_crossing();
-    run_case("reset");
     for (int round = 0; round < 12; round++)
       crossing_round(round, round % 4 == 0);
   endtask
@@ -2067,10 +2067,9 @@ module gusty_tof_tb;
     case (test_name)
       "workload",
       "offset",
-      "overrun",
-      "reset_crossing",
-      "sample_stop":  watchdog_ns = 1500000.0;
-      "reset_sample": watchdog_ns = 2000000.0;
+      "overrun":      watchdog_ns = 1500000.0;
+      "reset_core":   watchdog_ns = 3000000.0;
+      "reset_sample": watchdog_ns = 4000000.0;
       "partial":      watchdog_ns = 4000000.0;
       "trigger":      watchdog_ns = 12000000.0;
       default:        watchdog_ns = 1000000.0;
@@ -2081,9 +2080,17 @@ module gusty_tof_tb;
       "workload":     test_load("workload");
       "partial":      test_load("partial");
       "idle":         test_idle();
-      "reset_core":   test_reset_core();
+      "reset_core": begin
+        test_reset_core();
+        test_reset_crossing();
+        test_reset_edge();
+        test_reset_held();
+      end
       "reset_host":   test_reset_host();
-      "reset_sample": test_reset_sample();
+      "reset_sample": begin
+        test_reset_sample();
+        test_sample_stop();
+      end
       "bist":         test_bist();
       "clipped": begin
         run_case("clipped");
@@ -2093,10 +2100,6 @@ module gusty_tof_tb;
       "overrun":      test_overrun();
       "refused":      test_refused();
       "offset":       test_offset();
-      "reset_crossing": test_reset_crossing();
-      "reset_edge":   test_reset_edge();
-      "sample_stop":  test_sample_stop();
-      "reset_held":   test_reset_held();
       default:        fatal($sformatf("unknown run '%s'", test_name));
     endcase
     finish_pass();
