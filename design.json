@@ -70,7 +70,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/races"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

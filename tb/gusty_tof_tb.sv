@@ -45,6 +45,9 @@ module gusty_tof_tb;
   localparam int          BIST_CYCLES    = 10 * 512;
   localparam logic [31:0] CONTINUOUS     = 32'h0000_0010;
   localparam int          RACE_ATTEMPTS  = 40;
+  localparam real         STOP_FIRST     = 0.25;
+  localparam real         STOP_STEP      = 0.5;
+  localparam int          STOP_ATTEMPTS  = 7;
 
   typedef struct packed {
     logic [7:0]   kind;
@@ -98,6 +101,7 @@ module gusty_tof_tb;
   // ==========================================================================
   string test_name  = "";
   string cases_path = "tests/cases";
+  string races_path = "tests/races";
   real   clk_period = 8.695;
   real   smp_half   = 38.46;
   int    errors     = 0;
@@ -199,9 +203,9 @@ module gusty_tof_tb;
       fatal("twiddle entry 0 is not {0, 32767}");
   endtask
 
-  task automatic load_case(input string name);
+  task automatic load_case(input string name, input string path = "");
     string folder;
-    folder    = {cases_path, "/", name};
+    folder    = {path != "" ? path : cases_path, "/", name};
     case_name = name;
     for (int i = 0; i < 8; i++)
       config_w[i] = {1'b1, 32'h0};
@@ -1468,6 +1472,8 @@ module gusty_tof_tb;
     if (received[0] !== first)
       error("trigger: RESULT after a later START differs from the first");
     race_stop_start();
+    stop_start_races(38.46, STOP_FIRST, STOP_STEP, STOP_ATTEMPTS);
+    stop_start_races(98.62, STOP_FIRST, STOP_STEP, STOP_ATTEMPTS);
   endtask
 
   // STOP while armed as a trigger arrives, then START on a trailing sample.
@@ -1561,6 +1567,125 @@ module gusty_tof_tb;
     end
     $display("race: %0d attempts, %0d captures", RACE_ATTEMPTS, captures);
     tx_gap_max = 3;
+    rx_ready_percent = 70;
+  endtask
+
+  // STOP and START back to back on an armed exchange of the stop_start race
+  // case, with one-sample trigger pulses on the case's lines. The first pulse
+  // falls on a sample that the port takes while the STOP reaches it, which
+  // the exchange ended by STOP may still take before the STOP (START is then
+  // refused with BUSY) and the new one must not take unless its capture
+  // runs back to back from it. The second pulse, 36 samples later, is for
+  // the new exchange. Attempt k has the STOP's last byte move lead_first +
+  // k x lead_step smp_clk periods (plus up to 5 ns) before the rising edge of
+  // the first pulse, so the attempts step across the samples that trail the
+  // STOP.
+  task automatic stop_start_races(input real half_ns, input real lead_first, input real lead_step,
+                                  input int attempts);
+    logic [25:0] source [$];
+    real         period;
+    real         drive_time;
+    real         trigger_edge;
+    real         stop_edge;
+    real         lead;
+    int          first;
+    int          later;
+    int          line;
+    int          taken;
+    bit          refused;
+    string       what;
+    packet_t     answer;
+    packet_t     packet;
+    logic [31:0] status;
+
+    load_case("stop_start", races_path);
+    first = trigger_line(0);
+    later = trigger_line(1);
+    if (first < 2 || later <= first)
+      fatal("stop_start case: two triggers expected");
+    for (int index = 0; index < case_lines; index++)
+      source.push_back(samples[index]);
+    for (int index = 0; index < MAX_LINES; index++)
+      samples[index] = '0;
+    case_lines = 0;
+
+    sample_reset();
+    pulse_line       = -1;
+    smp_half         = half_ns;
+    period           = 2.0 * half_ns;
+    case_timeout     = period * real'(source.size()) + 300000.0;
+    tx_gap_max       = 0;
+    rx_ready_percent = 100;
+    repeat (4) @(posedge smp_clk);
+    write_register(REG_EXCH_CFG, cfg(0), CODE_ACK, "stop_start: WRITE EXCH_CFG");
+    sample_release();
+    wait_line(4);
+
+    for (int attempt = 0; attempt < attempts; attempt++) begin
+      lead = period * (lead_first + real'(attempt) * lead_step);
+      what = $sformatf("stop_start: %0.2f ns smp_clk, attempt %0d", period, attempt);
+      simple_command(TYPE_START, CODE_ACK, TYPE_START, {what, ": START"});
+
+      // first pulse line whose STOP can move 0 to 5 ns earlier than the lead
+      @(hclk_drive);
+      drive_time = $realtime;
+      line       = smp_line + 12;
+      do begin
+        line++;
+        trigger_edge = edge_time + real'(line - edge_line) * period;
+        stop_edge    = drive_time + 56.0 +
+                       HCLK_PERIOD * $ceil((trigger_edge - lead - 5.0 - drive_time - 56.0) / HCLK_PERIOD);
+      end while (trigger_edge - stop_edge < lead);
+
+      // case lines placed from the first pulse on
+      for (int index = smp_line + 1; index < line - first; index++)
+        samples[index] = '0;
+      foreach (source[index])
+        samples[line - first + index] = source[index];
+      case_lines = line - first + source.size();
+
+      // STOP's bytes move 36 and 56 ns after this drive point, START's 40 ns
+      // after them
+      while ($realtime < stop_edge - 57.0)
+        @(hclk_drive);
+      packet_begin(TYPE_STOP);
+      send(1'b0, 1'b1);
+      packet_begin(TYPE_START);
+      send(1'b0, 1'b1);
+      wait_answer(answer);
+      check_status(answer, CODE_ACK, TYPE_STOP, {what, ": STOP"});
+      wait_answer(answer);
+      refused = answer.kind == TYPE_STATUS && answer.payload[7:0] == CODE_BUSY;
+      if (!refused)
+        check_status(answer, CODE_ACK, TYPE_START, {what, ": START after STOP"});
+      if (in_end_time + lead_used - 40.0 > stop_edge + 0.01 || in_end_time + lead_used - 40.0 < stop_edge - 0.01)
+        fatal($sformatf("%s: START ended at %0.1f ns, not two cycles after the STOP", what, in_end_time));
+
+      // an exchange still armed after the second pulse has missed it
+      if (!refused) begin
+        wait_line(line + later - first + 12);
+        read_register(REG_STATUS, status);
+        if (status[3]) begin
+          error($sformatf("%s: no trigger taken, STATUS %08h at line %0d", what, status, smp_line));
+          simple_command(TYPE_STOP, CODE_ACK, TYPE_STOP, {what, ": STOP of the armed exchange"});
+          continue;
+        end
+      end
+      wait_event(packet, case_timeout);
+      taken = int'(packet.payload[31:0]) + 2;
+      $display("%s: STOP %0.1f ns before the pulse on line %0d, START %s, TRIG from line %0d", what,
+               trigger_edge - stop_edge, line, refused ? "BUSY" : "ACK", taken);
+      if (packet.kind == TYPE_RESULT && taken == line)
+        compare_result(packet, 0, line - 2);
+      else if (packet.kind == TYPE_RESULT && taken == line + later - first && !refused)
+        compare_result(packet, 1, taken - 2);
+      else
+        error($sformatf("%s: %s, the triggers are on lines %0d and %0d", what, describe(packet), line,
+                        line + later - first));
+      expect_register(REG_STATUS, TWIDDLES_FULL, 32'h0001_FF0E, {what, ": STATUS after the RESULT"});
+    end
+
+    tx_gap_max       = 3;
     rx_ready_percent = 70;
   endtask
 
@@ -2071,7 +2196,7 @@ module gusty_tof_tb;
       "reset_core":   watchdog_ns = 3000000.0;
       "reset_sample": watchdog_ns = 4000000.0;
       "partial":      watchdog_ns = 4000000.0;
-      "trigger":      watchdog_ns = 12000000.0;
+      "trigger":      watchdog_ns = 18000000.0;
       default:        watchdog_ns = 1000000.0;
     endcase
     $display("run %s, clk period %0.3f ns, cases from %s", test_name, clk_period, cases_path);
