@@ -45,9 +45,6 @@ module gusty_tof_tb;
   localparam int          BIST_CYCLES    = 10 * 512;
   localparam logic [31:0] CONTINUOUS     = 32'h0000_0010;
   localparam int          RACE_ATTEMPTS  = 40;
-  localparam real         STOP_FIRST     = 0.25;
-  localparam real         STOP_STEP      = 0.5;
-  localparam int          STOP_ATTEMPTS  = 7;
 
   typedef struct packed {
     logic [7:0]   kind;
@@ -1472,8 +1469,11 @@ module gusty_tof_tb;
     if (received[0] !== first)
       error("trigger: RESULT after a later START differs from the first");
     race_stop_start();
-    stop_start_races(38.46, STOP_FIRST, STOP_STEP, STOP_ATTEMPTS);
-    stop_start_races(98.62, STOP_FIRST, STOP_STEP, STOP_ATTEMPTS);
+
+    // Half-period steps at 13 MS/s and whole periods at 5.07 MS/s, where an
+    // attempt takes 2.5 times as long.
+    stop_start_races(38.46, 0.25, 0.5, 7);
+    stop_start_races(98.62, 0.75, 1.0, 4);
   endtask
 
   // STOP while armed as a trigger arrives, then START on a trailing sample.
