@@ -1570,16 +1570,14 @@ module gusty_tof_tb;
     rx_ready_percent = 70;
   endtask
 
-  // STOP and START back to back on an armed exchange of the stop_start race
-  // case, with one-sample trigger pulses on the case's lines. The first pulse
-  // falls on a sample that the port takes while the STOP reaches it, which
-  // the exchange ended by STOP may still take before the STOP (START is then
-  // refused with BUSY) and the new one must not take unless its capture
-  // runs back to back from it. The second pulse, 36 samples later, is for
-  // the new exchange. Attempt k has the STOP's last byte move lead_first +
-  // k x lead_step smp_clk periods (plus up to 5 ns) before the rising edge of
-  // the first pulse, so the attempts step across the samples that trail the
-  // STOP.
+  // STOP and START back to back on an armed exchange, with the stop_start
+  // case placed so that its first trigger pulse falls on a sample that the
+  // port takes while the STOP reaches it. The exchange ended by STOP may take
+  // that pulse before the STOP, and START is then refused with BUSY. The new
+  // exchange takes the second pulse, 36 samples later, or the first only with
+  // a capture that runs back to back from it. Attempt k moves the STOP's last
+  // byte lead_first + k x lead_step sample periods (plus up to 5 ns) ahead of
+  // the first pulse's rising edge.
   task automatic stop_start_races(input real half_ns, input real lead_first, input real lead_step,
                                   input int attempts);
     logic [25:0] source [$];
