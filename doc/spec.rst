@@ -737,7 +737,17 @@ the balancing stage) therefore:
   (drive 8, 220 to 290 fF of wire for six and four macros) and a drive-2
   buffer at each macro's clock pins (two pins of 3.8 fF);
 - sizes the moved root buffers and the chains' last buffers for drive 4
-  (40 to 80 fF of wire) and the chains' other stages for drive 2.
+  (40 to 80 fF of wire) and the chains' other stages for drive 2;
+- once the gates have moved ahead of their delay buffers (section 5.4.4),
+  gives each SRAM root the tap and drive (2 to 16) whose worst pin lies
+  nearest the schedule below, and then each macro's buffer the drive (1 to
+  4) that brings its own pin nearest, at the slow corner on the calibrated
+  estimates of section 5.4.2. A tap is the gate's output or a net below it,
+  down to the first net with more than two loads. A root takes at least the
+  drive that holds the slew aim of 0.2 ns on its net (29.5 fF per unit of
+  drive), which gives drive 16 for the 280 and 360 fF of the accumulators'
+  and the FFT buffers' roots. On drive 8 the far pins of the FFT buffers
+  came 0.04 ns later after routing than the estimate showed.
 
 No delay cell is added, and every SRAM branch stays below its gate, so the
 idle load does not pay for it. The moved gates see their clock 0.40 ns
@@ -852,8 +862,9 @@ the gate within 0.03 ns of its old value, and a gate for which no drive
 does stays where it is. A gate stays where it is, too, when the net at the
 head of its chain also feeds flop or macro clock pins. The stage runs after
 the tree builder and ahead of the balancing stage, leaving out the three
-SRAM gates, and again after the SRAM branches are built (section 5.4.1), so
-that an SRAM clock pin keeps its time behind its gate. The gate's own clock
+SRAM gates, and again after the SRAM branches are built (section 5.4.1).
+That pass can put a chain between a gate and its SRAM root, so the SRAM
+branches are aimed at their schedule after it. The gate's own clock
 pin comes earlier by the chain's delay, which its enable's setup check pays.
 
 In run 038 the stage moved 24 of the 28 gates that had such a chain, ahead

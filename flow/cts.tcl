@@ -150,6 +150,10 @@ source flow/sram_clock.tcl
 set gate_first_skip {}
 source flow/gate_first.tcl
 
+# The second pass can put a chain between a gate and its SRAM root, so the
+# SRAM branches are aimed at the schedule last.
+sram_aim
+
 # ----------------------------------------------------------------------------
 # Timing on propagated clocks
 # ----------------------------------------------------------------------------

@@ -313,3 +313,129 @@ foreach {name macros} $summary {
     puts "sram clock: $line"
   }
 }
+
+# ----------------------------------------------------------------------------
+# Aim at the schedule
+# ----------------------------------------------------------------------------
+
+# Called by cts.tcl once the gates have moved ahead of their chains, which
+# can put a chain between a gate and its SRAM root. Each gate's SRAM root
+# takes the tap below the gate and the drive whose worst pin lies nearest
+# its scheduled offset at the slow corner (flow/sram_schedule.tcl), and then
+# each macro's buffer the drive that brings its own pin nearest. A tap is
+# the gate's own output or a net below it, down to the first net with more
+# than two loads, never a net above the gate.
+source flow/sram_schedule.tcl
+set sram_root_drives  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sram_macro_drives {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+
+# Load in farads per unit of drive at 0.2 ns of slew, slow corner: the
+# drive-2 buffer reaches it at 59 fF with a 0.1 ns input slew
+set sram_slew_load 29.5e-15
+
+proc sram_errors {macros} {
+  global sram_offset
+  estimate_parasitics -placement
+  set median [sram_flop_median]
+  set errors {}
+  foreach macro $macros {
+    set arrival [rise_arrival [get_pins [$macro getName]/A_CLK]]
+    set target  $sram_offset([[$macro getMaster] getName],slow)
+    lappend errors [expr {$median - $arrival - $target}]
+  }
+  return $errors
+}
+
+proc sram_worst {errors} {
+  set worst 0.0
+  foreach error $errors {
+    set worst [expr {max($worst, abs($error))}]
+  }
+  return $worst
+}
+
+proc sram_aim {} {
+  global summary sram_root_drives sram_macro_drives sram_slew_load
+  set block [ord::get_db_block]
+  foreach {name macros} $summary {
+    set label [string map {. _} $name]
+    set root  [$block findInst clkbuf_sram_root_$label]
+    set gate  [$block findInst $name]
+    set root_pin [$root findITerm A]
+
+    # Taps below the gate
+    set taps {}
+    set net [[$gate findITerm GCLK] getNet]
+    while {1} {
+      lappend taps $net
+      set next {}
+      foreach iterm [input_loads $net] {
+        set inst [$iterm getInst]
+        if {$inst ne $root && [is_tree_buffer $inst]} {
+          lappend next $inst
+        }
+      }
+      if {[llength $next] != 1 || [llength [input_loads $net]] > 2} {
+        break
+      }
+      set net [[[lindex $next 0] findITerm X] getNet]
+    }
+
+    # The root drives 0.3 to 1.5 mm of wire to its macros. On drive 8 and
+    # 360 fF the far pins came 0.04 ns later after routing than the
+    # estimate showed, so a root takes at least the drive that holds the
+    # slew aim of 0.2 ns on its net.
+    set load   [[sta::find_net [[[$root findITerm X] getNet] getName]] capacitance [sta::find_corner slow] max]
+    set drives {}
+    foreach cell $sram_root_drives {
+      if {[lindex [split $cell _] end] * $sram_slew_load >= $load} {
+        lappend drives $cell
+      }
+    }
+    if {[llength $drives] == 0} {
+      set drives [lrange $sram_root_drives end end]
+    }
+
+    set before [sram_worst [sram_errors $macros]]
+    set best ""
+    foreach tap $taps {
+      $root_pin disconnect
+      $root_pin connect $tap
+      foreach cell $drives {
+        replace_cell [get_cells [$root getName]] $cell
+        set worst [sram_worst [sram_errors $macros]]
+        if {$best eq "" || $worst < [lindex $best 0]} {
+          set best [list $worst $tap $cell]
+        }
+      }
+    }
+    lassign $best worst tap cell
+    $root_pin disconnect
+    $root_pin connect $tap
+    replace_cell [get_cells [$root getName]] $cell
+
+    foreach macro $macros {
+      set buffer [$block findInst clkbuf_sram_[string map {. _} [$macro getName]]]
+      set index  [lsearch -exact $macros $macro]
+      set choice ""
+      foreach drive $sram_macro_drives {
+        replace_cell [get_cells [$buffer getName]] $drive
+        set error [lindex [sram_errors $macros] $index]
+        if {$choice eq "" || abs($error) < abs([lindex $choice 0])} {
+          set choice [list $error $drive]
+        }
+      }
+      replace_cell [get_cells [$buffer getName]] [lindex $choice 1]
+    }
+    set errors [sram_errors $macros]
+    puts [format "sram aim: %s root %s on %s, worst pin %.3f ns off its offset (%.3f before)" $name $cell \
+            [$tap getName] [sram_worst $errors] $before]
+  }
+
+  puts "sram aim: gate                             SRAM                               pin   median offset (slow, placement)"
+  foreach {name macros} $summary {
+    foreach line [sram_offsets $name $macros] {
+      puts "sram aim: $line"
+    }
+  }
+}
