@@ -632,7 +632,8 @@ fanout limit and the move brings its flops nearer the median. A move also
 loads the net that it joins and delays that net's other sinks, so each move
 is timed alone and kept only where the spread of clk's sinks shrinks, in up
 to three passes. A buffer left without loads is removed. Clock gates move
-ahead of the delay buffers that feed them alone (section 5.4.4). Skew is
+ahead of the delay buffers that feed them alone (section 5.4.4), and
+neighbouring clusters share their delay chains (section 5.4.5). Skew is
 measured on the final routed tree. The SRAM clock pins are scheduled early
 on branches of their own (section 5.4.1), and no delay cell is added on any
 branch.
@@ -877,6 +878,30 @@ corner. In trials on that placement, moving every gate after the balancing
 stage with no bound on the shift saved 0.09 mW in idle but left 0.50 ns of
 skew after routing, and a bound of 0.08 ns ahead of the balancing stage
 left 0.40 ns (run 038, section 2).
+
+5.4.5 Shared delay chains
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder pads each shallow cluster with a chain of buffers that
+drive one buffer each, and it builds one chain per cluster even where two
+clusters lie side by side on the same net. In idle such chains toggle at
+every edge of clk in front of the ungated flops of the crossing FIFOs and
+synchronizers. Two chains of the same length from one net carry the same
+delay, so a scripted stage (flow/delay_chains.tcl), run once the tree is
+complete, merges them where their last buffers stand within 100 um and
+their loads together stay within the fanout limit: the second chain's loads
+move onto the first chain's last net, and the second chain is removed. The
+first chain's last buffer takes the smallest drive (2, 4 or 8) that keeps
+the mean arrival at each cluster's sinks within 0.03 ns of its own, and a
+pair for which no drive does stays apart.
+
+The stage then sizes the links of each chain, the buffers that drive the
+next buffer alone. On a load of 2 to 3 fF drive 1 is as fast as drive 2
+and takes 40% less internal energy (the kit's Liberty, typical corner), so
+each link, head first, takes the smallest drive that keeps the chain's
+sinks within 0.03 ns of their mean arrival: drive 1 within 30 um of its
+load, else drive 2 at the least. Chains behind a gate that moved ahead of
+them keep the drives of section 5.4.4, and the SRAM branches are left out.
 
 5.5 Power targets of release 1.2
 -------------------------------------------------------------------------------

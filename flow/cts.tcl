@@ -150,6 +150,10 @@ source flow/sram_clock.tcl
 set gate_first_skip {}
 source flow/gate_first.tcl
 
+# Neighbouring clusters share one delay chain where the builder gave each
+# its own, and the chains' links are sized down.
+source flow/delay_chains.tcl
+
 # The second pass can put a chain between a gate and its SRAM root, so the
 # SRAM branches are aimed at the schedule last.
 sram_aim
