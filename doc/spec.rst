@@ -903,6 +903,24 @@ sinks within 0.03 ns of their mean arrival: drive 1 within 30 um of its
 load, else drive 2 at the least. Chains behind a gate that moved ahead of
 them keep the drives of section 5.4.4, and the SRAM branches are left out.
 
+On the placement of commit 857cd3d the stage merged 6 of 7 pairs, removed
+16 buffers, 9 of them in front of ungated flops of clk, and sized 34 links
+of 30 chains down. With the SRAM aim of section 5.4.1 the tree to the
+gates took 0.446 mW in idle against 0.478 mW. The next table gives the
+routed layout of that placement before and after both stages, with power
+at the typical corner and skew at the slow and the fast corner.
+
+=====================================  =============  =============  ==========
+figure                                 before         after          limit
+=====================================  =============  =============  ==========
+full load                              14.465 mW      14.465 mW      14.540 mW
+partial load                           5.101 mW       5.078 mW       5.096 mW
+idle                                   1.061 mW       1.029 mW       1.044 mW
+clk flop skew                          0.310/0.141    0.327/0.125    0.35 ns
+SRAM clock pins on schedule (of 22)    16 and 20      22 and 22      all
+hold cells, all and on SRAM inputs     355 and 210    350 and 210    1,000, 502
+=====================================  =============  =============  ==========
+
 5.5 Power targets of release 1.2
 -------------------------------------------------------------------------------
 
