@@ -218,8 +218,8 @@ if {[llength $undone] > 0} {
 set size_reach 30.0
 set size_order {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
-set sized  0
-set chains 0
+set sized        0
+set sized_chains 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -263,9 +263,9 @@ foreach net [[ord::get_db_block] getNets] {
       }
     }
     if {$count > 0} {
-      incr chains
+      incr sized_chains
       incr sized $count
     }
   }
 }
-puts [format "delay chains: %d links of %d chains sized down" $sized $chains]
+puts [format "delay chains: %d links of %d chains sized down" $sized $sized_chains]
