@@ -139,7 +139,7 @@ finish:       $(FINAL_DIR)/gusty_tof.def $(FINAL_DIR)/gusty_tof.png
 gds:          $(FINAL_DIR)/gusty_tof.gds
 
 $(LAYOUT_DIR)/3_cts.sha256: $(LAYOUT_DIR)/2_3_place_detail.odb flow/cts.tcl flow/clock_balance.tcl flow/sram_clock.tcl flow/sram_schedule.tcl \
-                          flow/gate_first.tcl flow/delay_chains.tcl flow/wire_rc.tcl $(LAYOUT_HOOKS) $(LAYOUT_DEPS) FORCE
+                          flow/gate_first.tcl flow/delay_chains.tcl flow/scan_clock.tcl flow/wire_rc.tcl $(LAYOUT_HOOKS) $(LAYOUT_DEPS) FORCE
 	$(call stamp,$(LAYOUT_OPTIONS))
 
 $(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/3_cts.sha256

@@ -747,8 +747,10 @@ the balancing stage) therefore:
   down to the first net with more than two loads. A root takes at least the
   drive that holds the slew aim of 0.2 ns on its net (29.5 fF per unit of
   drive), which gives drive 16 for the 280 and 360 fF of the accumulators'
-  and the FFT buffers' roots. On drive 8 the far pins of the FFT buffers
-  came 0.04 ns later after routing than the estimate showed.
+  and the FFT buffers' roots. The aim lies 0.05 ns above the scheduled
+  offset, because the routed offsets come 0.02 to 0.05 ns below the
+  estimate and the far pins of the FFT buffers, whose delay is mostly wire,
+  fall to the low edge of their fast window first.
 
 No delay cell is added, and every SRAM branch stays below its gate, so the
 idle load does not pay for it. The moved gates see their clock 0.40 ns
@@ -903,23 +905,20 @@ sinks within 0.03 ns of their mean arrival: drive 1 within 30 um of its
 load, else drive 2 at the least. Chains behind a gate that moved ahead of
 them keep the drives of section 5.4.4, and the SRAM branches are left out.
 
-On the placement of commit 857cd3d the stage merged 6 of 7 pairs, removed
-16 buffers, 9 of them in front of ungated flops of clk, and sized 34 links
-of 30 chains down. With the SRAM aim of section 5.4.1 the tree to the
-gates took 0.446 mW in idle against 0.478 mW. The next table gives the
-routed layout of that placement before and after both stages, with power
-at the typical corner and skew at the slow and the fast corner.
+5.4.6 Scan clock branches
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=====================================  =============  =============  ==========
-figure                                 before         after          limit
-=====================================  =============  =============  ==========
-full load                              14.465 mW      14.465 mW      14.540 mW
-partial load                           5.101 mW       5.078 mW       5.096 mW
-idle                                   1.061 mW       1.029 mW       1.044 mW
-clk flop skew                          0.310/0.141    0.327/0.125    0.35 ns
-SRAM clock pins on schedule (of 22)    16 and 20      22 and 22      all
-hold cells, all and on SRAM inputs     355 and 210    350 and 210    1,000, 502
-=====================================  =============  =============  ==========
+In shift mode scan_clk reaches the three test clock muxes from its pad
+beside the clk and hclk pads at the south edge. The tree builder takes the
+three scan inputs as sinks of equal weight, so it hangs the hclk mux, 0.2 mm
+from the root, behind the buffers of the 1.8 mm branch to the smp_clk mux on
+the west edge. The flops of hclk and smp_clk then came last in shift, up to
+0.61 ns after clk's earliest against the bound of 0.50 ns. A scripted stage
+(flow/scan_clock.tcl), run after the SRAM aim, hangs the leaf buffer of each
+of those two muxes below the root buffer through one repeater at the
+midpoint: drive 16 over the long branch and drive 4 over the short one. The
+clk mux keeps its leaf on the root, one level above the other two. Hung
+straight on the root, the hclk flops came 0.2 ns before clk's.
 
 5.5 Power targets of release 1.2
 -------------------------------------------------------------------------------

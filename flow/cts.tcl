@@ -158,6 +158,9 @@ source flow/delay_chains.tcl
 # SRAM branches are aimed at the schedule last.
 sram_aim
 
+# The scan_clk branches to the test clock muxes come straight from the root.
+source flow/scan_clock.tcl
+
 # ----------------------------------------------------------------------------
 # Timing on propagated clocks
 # ----------------------------------------------------------------------------

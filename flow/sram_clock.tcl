@@ -333,14 +333,21 @@ set sram_macro_drives {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 # drive-2 buffer reaches it at 59 fF with a 0.1 ns input slew
 set sram_slew_load 29.5e-15
 
+# The routed offsets came 0.02 to 0.05 ns below this estimate, and the far
+# pins of the FFT buffers sit near the low edge of their fast window, where
+# wire delay scales less than the cells do. The aim is therefore 0.05 ns
+# above the scheduled offset, which puts the routed pins near the middle of
+# both corners' windows.
+set sram_aim_lead 0.05
+
 proc sram_errors {macros} {
-  global sram_offset
+  global sram_offset sram_aim_lead
   estimate_parasitics -placement
   set median [sram_flop_median]
   set errors {}
   foreach macro $macros {
     set arrival [rise_arrival [get_pins [$macro getName]/A_CLK]]
-    set target  $sram_offset([[$macro getMaster] getName],slow)
+    set target  [expr {$sram_offset([[$macro getMaster] getName],slow) + $sram_aim_lead}]
     lappend errors [expr {$median - $arrival - $target}]
   }
   return $errors
