@@ -132,7 +132,7 @@ In test mode (`test_mode` high) every flop is clocked by `scan_clk` at up to
 25 MHz, and the resets pass straight to the flops. With `scan_en` high the
 eight chains shift from `hin_data[7:0]` to `hout_data[7:0]`. scan_chains.txt
 gives the flops of each chain in shift order, which a pattern generator
-needs. The chains hold 581 flops each in run 038, and the clock
+needs. The chains hold 581 flops each in run 039, and the clock
 gates that synthesis inferred open with `scan_en`, so a shift reaches every
 flop. Memory BIST is started over the host link with the BIST command and
 runs March C- on all 11 SRAMs. Its result is the BIST_DONE status packet,
@@ -142,9 +142,9 @@ whose detail names the first failing memory (doc/interface.rst section 4.3).
 ===============================================================================
 
 The chip is not signed off, as the README states. The views of this
-commit come from run 038, which passed every physical sign-off check and
-left bench, coverage, mutants and gatesim open, and were written from its
-database (runs/038_gates_first.rst gives the DEF's SHA-256). Release 1.4
+commit come from run 039, which passed every sign-off check but mutants,
+and were written from its database (runs/039_stop_start.rst gives the DEF's
+SHA-256). Release 1.4
 and its views come from run 036 and commit 60ca8a3, release 1.3 from run
 033 and commit 571a0fd, release 1.2 from run 030 and commit 1282431, release
 1.1 from run 025 and commit 6f9a3d8, and release 1.0 from run 020 and commit

@@ -111,4 +111,7 @@ run    date        commit   stage         WNS ns   TNS ns  hold    overflow  DRC
 038    2026-12-22  aef341c  sign-off      +1.403   0.000   +0.052  0         0      603,589     gates ahead of their delay chains: clk
                                                                                                 skew 0.345 within its bound, idle power
                                                                                                 1.157 mW, still above 1.4's; open as 037
+039    2026-12-23  d1d1943  sign-off      +1.516   0.000   +0.051  0         0      604,850     STOP/START race mended, bench in twelve
+                                                                                                runs: open on mutants alone (24 of 30);
+                                                                                                SRAM schedule and 1.4's power met again
 =====  ==========  =======  ============  =======  ======  ======  ========  =====  ==========  ==========================================
