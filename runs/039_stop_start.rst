@@ -164,6 +164,14 @@ the scan shift of all 8 chains, the mutant proofs (4 of 4) and the gate
 assertions (4 of 4). `make hold-cells` and `make handoff` ran on the same
 build afterwards.
 
+With runs/signoff.csv committed from this run (commit 7e48680), sign-off
+was run again on the same build with `--only design,size,bench,placement,
+routing,slack,power,constrained,exceptions,record`, in a folder of its own:
+``PASS  record  19 of 19 items passed``. CI ran through .ci/run with an
+empty HOME in a fresh clone of 7e48680 and passed (6 passed, 290 s), with
+mutants open on the same row. model/gen_races.py, run again in that clone,
+wrote tests/races unchanged.
+
 5 Figures
 ===============================================================================
 
