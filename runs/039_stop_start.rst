@@ -33,6 +33,12 @@ the sample edges. The RESULT must carry a trigger that the exchange may
 take and equal the model's RESULT for the nonzero samples behind it
 (tests/races, written by model/gen_races.py).
 
+Sign-off's bench check, run on commit e165306 with rtl/smp_port.sv of
+6d6bf64 put back, failed on the trigger run alone, in its stop_start case
+(attempt 5 at 13 MS/s, a RESULT whose TRIG is no trigger); the other
+eleven runs passed. The next table gives the case alone, from the bench
+built by hand with seeds 1 to 16.
+
 =====================================  ==================  ==================
 stop_start case, seeds 1 to 16         RTL of 6d6bf64      RTL of 857cd3d
 =====================================  ==================  ==================
@@ -215,10 +221,12 @@ worst SRAM pin lies +0.051 ns off its offset at the slow corner and -0.039
 ns at the fast one, against tolerances of 0.07 and 0.06 ns. Partial load
 stays 0.014 mW and idle 0.014 mW under their targets.
 
-6 Not checked
+6 Release bars and what was not checked
 ===============================================================================
 
-The release bars were not run. `make handoff THREADS=6` wrote the hand-off
+The release bars were run on the same build with `signoff --release` in a
+folder of their own: SIGNOFF FAIL on mutants alone, 29 passed, the record
+20 of 20. `make handoff THREADS=6` wrote the hand-off
 views from this run's database (build/handoff/SHA256SUMS); they were not
 opened by another tool. No design review was held of the reset change, the
 sample-port mend or the three new clock tree stages. The aim's lead of 0.05
