@@ -325,12 +325,14 @@ buffer that the stage before wrote. When the mixer's last write of a symbol is
 done and the FFT is idle, the FFT starts on it, and the next symbol is
 captured into the buffer that is free. If the FFT is still busy when a symbol's
 capture ends, the exchange ends with OVERRUN. After each down symbol's last
-accumulator write the sequencer starts the peak unit, and it holds the FFT's
-last stage while a peak run is due or running. The sequencer records the
-exchange's trigger count and capture delay when its capture starts, and keeps
-them with the exchange until its result has been queued, so continuous
-exchanges never mix their records. SYMBOL_CYCLES is the longest count from
-the cycle of a symbol's last mixer write to the cycle of its acc_done.
+accumulator write the sequencer starts the peak unit, unless the symbol's
+exchange has already ended with OVERRUN or ABORTED (interface section 4.2), and
+it holds the FFT's last stage while a peak run is due or running. The
+sequencer records the exchange's trigger count and capture delay when its
+capture starts, and keeps them with the exchange until its result has been
+queued, so continuous exchanges never mix their records. SYMBOL_CYCLES is the
+longest count from the cycle of a symbol's last mixer write to the cycle of its
+acc_done.
 
 2.4 Cycle budget
 -------------------------------------------------------------------------------
