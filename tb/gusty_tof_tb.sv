@@ -1573,11 +1573,15 @@ module gusty_tof_tb;
   // STOP and START back to back on an armed exchange, with the stop_start
   // case placed so that its first trigger pulse falls on a sample that the
   // port takes while the STOP reaches it. The exchange ended by STOP may take
-  // that pulse before the STOP, and START is then refused with BUSY. The new
-  // exchange takes the second pulse, 36 samples later, or the first only with
-  // a capture that runs back to back from it. Attempt k moves the STOP's last
-  // byte lead_first + k x lead_step sample periods (plus up to 5 ns) ahead of
-  // the first pulse's rising edge.
+  // that pulse before the STOP, and START is then refused with BUSY.
+  // Otherwise the new exchange must take the second pulse, 36 samples later,
+  // because it is armed only once the samples from before the STOP have left
+  // the sample FIFO. Attempt k of the sweep moves the STOP's last byte
+  // lead_first + k x lead_step sample periods (plus up to 5 ns) ahead of the
+  // first pulse's rising edge. One more attempt comes first, with STOP a whole
+  // period after that edge, to reach the BUSY outcome.
+  localparam real EARLY_LEAD = -1.0;
+
   task automatic stop_start_races(input real half_ns, input real lead_first, input real lead_step,
                                   input int attempts);
     logic [25:0] source [$];
@@ -1591,6 +1595,9 @@ module gusty_tof_tb;
     int          line;
     int          taken;
     bit          refused;
+    int          refused_count;
+    int          acked_count;
+    int          wrong_count;
     string       what;
     packet_t     answer;
     packet_t     packet;
@@ -1618,9 +1625,12 @@ module gusty_tof_tb;
     write_register(REG_EXCH_CFG, cfg(0), CODE_ACK, "stop_start: WRITE EXCH_CFG");
     sample_release();
     wait_line(4);
+    refused_count = 0;
+    acked_count   = 0;
+    wrong_count   = 0;
 
-    for (int attempt = 0; attempt < attempts; attempt++) begin
-      lead = period * (lead_first + real'(attempt) * lead_step);
+    for (int attempt = 0; attempt <= attempts; attempt++) begin
+      lead = period * (attempt == 0 ? EARLY_LEAD : lead_first + real'(attempt - 1) * lead_step);
       what = $sformatf("stop_start: %0.2f ns smp_clk, attempt %0d", period, attempt);
       simple_command(TYPE_START, CODE_ACK, TYPE_START, {what, ": START"});
 
@@ -1664,6 +1674,7 @@ module gusty_tof_tb;
         wait_line(line + later - first + 12);
         read_register(REG_STATUS, status);
         if (status[3]) begin
+          wrong_count++;
           error($sformatf("%s: no trigger taken, STATUS %08h at line %0d", what, status, smp_line));
           simple_command(TYPE_STOP, CODE_ACK, TYPE_STOP, {what, ": STOP of the armed exchange"});
           continue;
@@ -1673,15 +1684,23 @@ module gusty_tof_tb;
       taken = int'(packet.payload[31:0]) + 2;
       $display("%s: STOP %0.1f ns before the pulse on line %0d, START %s, TRIG from line %0d", what,
                trigger_edge - stop_edge, line, refused ? "BUSY" : "ACK", taken);
-      if (packet.kind == TYPE_RESULT && taken == line)
+      if (packet.kind == TYPE_RESULT && taken == line && refused) begin
+        refused_count++;
         compare_result(packet, 0, line - 2);
-      else if (packet.kind == TYPE_RESULT && taken == line + later - first && !refused)
+      end
+      else if (packet.kind == TYPE_RESULT && taken == line + later - first && !refused) begin
+        acked_count++;
         compare_result(packet, 1, taken - 2);
-      else
-        error($sformatf("%s: %s, the triggers are on lines %0d and %0d", what, describe(packet), line,
-                        line + later - first));
+      end
+      else begin
+        wrong_count++;
+        error($sformatf("%s: START %s, then %s, the triggers are on lines %0d and %0d", what,
+                        refused ? "BUSY" : "ACK", describe(packet), line, line + later - first));
+      end
       expect_register(REG_STATUS, TWIDDLES_FULL, 32'h0001_FF0E, {what, ": STATUS after the RESULT"});
     end
+    $display("stop_start %0.2f ns: %0d attempts, %0d BUSY with the first pulse, %0d ACK with the second, %0d other",
+             period, attempts + 1, refused_count, acked_count, wrong_count);
 
     tx_gap_max       = 3;
     rx_ready_percent = 70;
