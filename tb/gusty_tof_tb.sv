@@ -1415,18 +1415,20 @@ module gusty_tof_tb;
     expect_register(REG_STATUS, TWIDDLES_FULL, 32'h0001_FF0E, "offset: STATUS after ABORTED");
   endtask
 
-  // BIST_DONE with a pass, after at least the 10 x 512 accesses of March C-
-  task automatic run_bist(input string what);
+  // BIST_DONE with the given detail. A pass comes after at least the 10 x 512
+  // accesses of March C-. A failing BIST may end sooner, so its time is only
+  // printed.
+  task automatic run_bist(input string what, input logic [7:0] detail = 8'h00);
     packet_t answer;
     real     cycles;
     packet_begin(TYPE_BIST);
     send();
     wait_answer(answer, 800000.0);
     $display("%s: BIST_DONE detail %02h", what, answer.payload[15:8]);
-    check_status(answer, CODE_BIST_DONE, 8'h00, what);
+    check_status(answer, CODE_BIST_DONE, detail, what);
     cycles = ($realtime - in_end_time) / clk_period;
     $display("%s: BIST_DONE %0.0f core cycles after the command", what, cycles);
-    if (cycles < real'(BIST_CYCLES))
+    if (detail == 8'h00 && cycles < real'(BIST_CYCLES))
       error($sformatf("%s: BIST_DONE after %0.0f core cycles, fewer than %0d", what, cycles, BIST_CYCLES));
   endtask
 
@@ -1451,6 +1453,53 @@ module gusty_tof_tb;
     simple_command(TYPE_BIST, CODE_BUSY, TYPE_BIST, "bist: BIST after the last symbol");
     case_finish();
   endtask
+
+`ifdef SRAM_FAULT
+  // BIST with the faults placed in tb/sram_fault.sv turned on, which must name
+  // the given memory
+  task automatic faulty_bist(input string what, input string failing);
+    if (sram_fault::number_of(failing) == 0)
+      fatal($sformatf("no memory named %s", failing));
+    sram_fault::active = 1'b1;
+    run_bist(what, 8'(sram_fault::number_of(failing)));
+    sram_fault::active = 1'b0;
+    expect_register(REG_STATUS, 32'h20, 32'h0001_FF3F, {what, ": STATUS after BIST"});
+  endtask
+
+  // Stuck-at bits in the memory models. A bit stuck at 1 fails the r0 of
+  // element 1 at its word, and one stuck at 0 the r1 of element 2, so the
+  // paired faults fail in different elements whatever order the memories are
+  // read in within an element.
+  task automatic test_bist_fault();
+    foreach (sram_fault::found[number])
+      if (sram_fault::found[number] != 1)
+        fatal($sformatf("memory %0d (%s) has %0d fault cells, not 1", number, sram_fault::MEMORIES[number - 1],
+                        sram_fault::found[number]));
+    expect_register(REG_STATUS, TWIDDLES_FULL, 32'h0001_FF3F, "bist_fault: STATUS before BIST");
+
+    // one buffer bank
+    sram_fault::clear();
+    sram_fault::place(0, "u_buf1_b1", 300, 17, 1'b1);
+    faulty_bist("bist_fault: u_buf1_b1 word 300 bit 17 at 1", "u_buf1_b1");
+
+    // buffer bank in element 2, accumulator bank in element 1
+    sram_fault::clear();
+    sram_fault::place(0, "u_buf0_b1", 3, 5, 1'b0);
+    sram_fault::place(1, "u_acc_up_b1", 450, 62, 1'b1);
+    faulty_bist("bist_fault: u_buf0_b1 word 3 bit 5 at 0, u_acc_up_b1 word 450 bit 62 at 1", "u_acc_up_b1");
+
+    // buffer bank in element 2, twiddle memory in element 1
+    sram_fault::clear();
+    sram_fault::place(0, "u_buf0_b0", 10, 0, 1'b0);
+    sram_fault::place(1, "u_twiddle", 200, 30, 1'b1);
+    faulty_bist("bist_fault: u_buf0_b0 word 10 bit 0 at 0, u_twiddle word 200 bit 30 at 1", "u_twiddle");
+
+    // faults off
+    sram_fault::clear();
+    run_bist("bist_fault: no fault");
+    expect_register(REG_STATUS, 32'h10, 32'h0001_FF3F, "bist_fault: STATUS after the passing BIST");
+  endtask
+`endif
 
   // a packet while idle, then a trigger before START that must be ignored,
   // then the same stream with START much nearer the trigger
@@ -2234,6 +2283,9 @@ module gusty_tof_tb;
         test_sample_stop();
       end
       "bist":         test_bist();
+`ifdef SRAM_FAULT
+      "bist_fault":   test_bist_fault();
+`endif
       "clipped": begin
         run_case("clipped");
         run_case("rotation");
