@@ -280,10 +280,10 @@ handoff: $(FINAL_DIR)/gusty_tof.gds flow/views.tcl
 # ----------------------------------------------------------------------------
 
 # The configuration reads the default build folder. Every check runs, and the
-# own checks, the scan shift and the mutant proofs run after it even where it
-# failed. Make runs
-# a line that calls $(MAKE) even under -n, so the sign-off command keeps a
-# line of its own, and a preview never starts it.
+# own checks, the scan shift, the mutant proofs, the gate assertions and the
+# BIST fault run follow it even where it failed. Make runs a line that calls
+# $(MAKE) even under -n, so the sign-off command keeps a line of its own, and
+# a preview never starts it.
 SIGNOFF_JOBS   ?= $(THREADS)
 SIGNOFF_ARGS   ?=
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
@@ -297,6 +297,7 @@ signoff: $(FINAL_DIR)/gusty_tof.gds $(FINAL_DIR)/gusty_tof.png
 	$(MAKE) --no-print-directory scan-shift || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory mutant-proofs || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory gate-asserts || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory bist-fault || touch $(SIGNOFF_FAILED)
 	@test ! -e $(SIGNOFF_FAILED)
 
 # ----------------------------------------------------------------------------
@@ -502,6 +503,13 @@ BIST_DIR := $(BUILD)/bist
 bist-detail:
 	python3 scripts/bist_detail.py --simulator "$(BENCH_SIM)" --work $(BIST_DIR) --timeout 300
 
+# The testbench's bist_fault run, with stuck-at bits in the memory models
+# (tb/README.rst section 2.5), which sign-off's bench does not take
+.PHONY: bist-fault
+
+bist-fault:
+	python3 scripts/bist_fault.py --simulator "$(BENCH_SIM)" --work $(BUILD)/bist_fault --timeout 300
+
 # ----------------------------------------------------------------------------
 # Clock-gate assertions
 # ----------------------------------------------------------------------------
@@ -552,6 +560,7 @@ ci-model:
 
 ci-bench:
 	signoff run signoff/gusty_tof.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci
+	$(MAKE) --no-print-directory bist-fault BUILD=$(CI_BUILD)
 
 # The placed layout is held to its constraints, macros and supplies, and its
 # netlist is written for the equivalence step

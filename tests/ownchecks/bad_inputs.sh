@@ -252,6 +252,15 @@ expect_fail "BIST detail, log with no verdict" \
 expect_fail "BIST detail, missing log" \
   python3 scripts/bist_detail.py --log "$work/missing.log"
 
+# A controller that keeps the failing memory of an earlier BIST, and a log
+# whose BIST_DONE lines are gone
+expect_fail "BIST faults, failing memory kept into the next BIST" \
+  python3 scripts/bist_fault.py --simulator "$BENCH_SIMULATOR" --work "$work/bist_fault" \
+  --patch tests/bist_fault/fail_id_kept.patch
+printf '%s\n' "run bist_fault ends at 219.5 us" "BENCH PASS" > "$work/bist_fault_no_detail.log"
+expect_fail "BIST faults, log with no BIST_DONE" \
+  python3 scripts/bist_fault.py --log "$work/bist_fault_no_detail.log"
+
 # ---- Mutant proofs ---------------------------------------------------------
 
 # The control mutant reaches the output, so a table that claims it equal
