@@ -278,9 +278,11 @@ RESULT. This cannot happen while the 1,024 samples of a symbol last at least
 -------------------------------------------------------------------------------
 
 BIST runs March C- on all 11 memories at once and answers with BIST_DONE. It
-leaves every memory at zero, so the twiddles-valid bit and the load pointer
-are cleared and the accumulators hold zero. The estimates are kept. The
-memories are numbered for the detail byte as the table gives.
+leaves every working memory at zero, so the accumulators hold zero, and it
+clears the twiddles-valid bit and the load pointer whether it passes or
+fails. The estimates are kept. The detail byte names the memory of the first
+read that failed, and the lowest number where several memories fail on the
+same read. The memories are numbered as the table gives.
 
 ======  ==========  ======  ===========
 number  memory      number  memory
