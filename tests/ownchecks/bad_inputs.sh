@@ -126,11 +126,16 @@ fi
 
 # An SRAM's A_CLK moved onto a net of the flops' tree sits at the flops'
 # depth, as every SRAM clock pin of release 1.3 does. Placement estimates
-# put some SRAM pins of the placed tree off their schedule already, so the
-# moved pin must be on schedule as built and off it once moved.
-if moved=$(python3 tests/ownchecks/clock_tree_move.py sram "$cts_def" "$work/sram_late.def"); then
+# put most SRAM pins of the placed tree off their schedule already, so the
+# pin moved is one that is on schedule as built, and it must be off it once
+# moved.
+tree_check "$cts_def" "$schedule" > /dev/null 2>&1
+on_schedule=$(awk '$1 ~ /u_macro\/A_CLK$/ && $NF == "pass" {sub("/A_CLK", "", $1); print $1; exit}' \
+  "$work/clock_tree.txt")
+if [ -n "$on_schedule" ] && \
+   moved=$(python3 tests/ownchecks/clock_tree_move.py sram "$cts_def" "$work/sram_late.def" "$on_schedule"); then
   pin=$(awk '{print $2}' <<< "$moved")
-  baseline=$(tree_check "$cts_def" "$schedule" 2>&1; grep -m 1 "^$pin " "$work/clock_tree.txt")
+  baseline=$(grep -m 1 "^$pin " "$work/clock_tree.txt")
   if ! grep -q "^$pin .* pass$" <<< "$baseline"; then
     echo "not accepted  clock tree, $pin of $cts_def as built"
     failures=$((failures + 1))

@@ -43,18 +43,20 @@ def move(text, nets, pin, source, target):
 
 
 def main():
-    if len(sys.argv) != 4 or sys.argv[1] not in ("sram", "flop"):
-        sys.exit("usage: clock_tree_move.py sram|flop layout.def moved.def")
-    kind, source_def, target_def = sys.argv[1:]
+    if len(sys.argv) not in (4, 5) or sys.argv[1] not in ("sram", "flop"):
+        sys.exit("usage: clock_tree_move.py sram|flop layout.def moved.def [sram instance]")
+    kind, source_def, target_def = sys.argv[1:4]
+    instance = sys.argv[4] if len(sys.argv) == 5 else None
     text = open(source_def).read()
     nets = statements(text)
 
     # An SRAM's A_CLK onto a leaf net of flops in the same subtree
     if kind == "sram":
         found = [(name, term) for name, span in nets.items() for term in terms(text, span)
-                 if term[1] == "A_CLK" and term[0].endswith("u_macro")]
+                 if term[1] == "A_CLK" and term[0].endswith("u_macro")
+                 and (instance is None or term[0] == instance)]
         if not found:
-            sys.exit(f"no SRAM clock pin in {source_def}")
+            sys.exit(f"no SRAM clock pin {instance or ''} in {source_def}")
         source, pin = found[0]
         tree = TREE.match(source)
         candidates = [name for name, span in nets.items()
