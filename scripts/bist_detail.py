@@ -11,12 +11,8 @@ import signal
 import subprocess
 import sys
 
-KIT_MODELS = ["sg13g2_stdcell/verilog/sg13g2_udp.v",
-              "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
-              "sg13g2_io/verilog/sg13g2_io.v",
-              "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-MACROS     = ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist",
-              "RM_IHPSG13_1P_256x32_c2_bm_bist"]
+import kit_models
+
 
 # BIST_DONE detail values, interface section 4.3
 MEMORIES = ["u_buf0_b0", "u_buf0_b1", "u_buf1_b0", "u_buf1_b1", "u_buf2_b0", "u_buf2_b1",
@@ -29,10 +25,7 @@ VERDICT = re.compile(r"^BENCH (PASS|FAIL)\b.*")
 def run(simulator, work, seed, timeout):
     """Runs the bench's bist run on the RTL; returns (log path, exit status or None on a time-out)."""
     design = json.load(open("design.json"))
-    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
-    files = [os.path.join(kit, path) for path in KIT_MODELS]
-    files += [os.path.join(kit, "sg13g2_sram", "verilog", macro + ".v") for macro in MACROS]
-    files += design["files"] + design["bench"]["files"]
+    files = kit_models.files() + design["files"] + design["bench"]["files"]
     missing = [path for path in files if not os.access(path, os.R_OK)]
     if missing:
         raise OSError(f"no readable source {missing[0]}")

@@ -12,12 +12,8 @@ import signal
 import subprocess
 import sys
 
-KIT_MODELS = ["sg13g2_stdcell/verilog/sg13g2_udp.v",
-              "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
-              "sg13g2_io/verilog/sg13g2_io.v",
-              "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-MACROS     = ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist",
-              "RM_IHPSG13_1P_256x32_c2_bm_bist"]
+import kit_models
+
 FAULTS     = "tb/sram_fault.sv"
 BISTS      = 4
 
@@ -47,9 +43,7 @@ def prepare(work, patch):
         if applied.returncode != 0:
             raise CheckError(f"the patch does not apply: {applied.stdout.strip()}")
 
-    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
-    files = [os.path.join(kit, path) for path in KIT_MODELS]
-    files += [os.path.join(kit, "sg13g2_sram", "verilog", macro + ".v") for macro in MACROS]
+    files = kit_models.files()
     missing = [path for path in files if not os.access(path, os.R_OK)]
     if missing:
         raise CheckError(f"no readable kit model {missing[0]}")

@@ -14,6 +14,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gated_share  # noqa: E402
+import kit_models   # noqa: E402
 
 IDLE_MAX     = 15.0
 PARTIAL_MAX  = 45.0
@@ -21,10 +22,6 @@ OFFSET_MAX   = 2.0
 UNIT_MIN     = 50e-6     # W; smaller units are summed as the rest
 WINDOW_SLACK = 10000     # ps; the simulation stops at its last event in the window
 SCOPE        = "gusty_tof_tb.dut"
-KIT_MODELS   = ["sg13g2_stdcell/verilog/sg13g2_udp.v",
-                "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
-                "sg13g2_io/verilog/sg13g2_io.v",
-                "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 PROBE        = "tests/ownchecks/sram_probe.sv"
 LOADS        = ["full", "partial", "partial_early", "idle"]
 LABELS       = {"full": "full load", "partial": "partial load", "partial_early": "partial, early",
@@ -436,7 +433,6 @@ def run(args):
     design = json.load(open("design.json"))
     bench = design["bench"]
     period_ns = design["clocks"][0]["period_ns"]
-    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
     os.makedirs(args.work, exist_ok=True)
     work = os.path.abspath(args.work)
 
@@ -461,9 +457,8 @@ def run(args):
     if len(memories) != 11:
         raise CheckError(f"{len(memories)} SRAM macros in the layout netlist, not 11")
 
-    models = [os.path.join(kit, model) for model in KIT_MODELS]
-    models += sorted({os.path.join(kit, "sg13g2_sram", "verilog", cell + ".v")
-                      for cell, _ in netlist.instances.values() if cell.startswith("RM_IHPSG13_")})
+    models = kit_models.files(sorted({cell for cell, _ in netlist.instances.values()
+                                      if cell.startswith("RM_IHPSG13_")}))
     sources = models + [netlist_path, os.path.abspath(PROBE)] + [os.path.abspath(path) for path in bench["files"]]
     for path in sources:
         if not os.access(path, os.R_OK):

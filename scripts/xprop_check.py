@@ -10,21 +10,14 @@ import re
 import subprocess
 import sys
 
+import kit_models
+
 HARNESS    = "tests/xprop/xprop_tb.sv"
 TOP        = "xprop_tb"
-KIT_MODELS = ["sg13g2_stdcell/verilog/sg13g2_udp.v",
-              "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
-              "sg13g2_io/verilog/sg13g2_io.v",
-              "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-MACROS     = ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist",
-              "RM_IHPSG13_1P_256x32_c2_bm_bist"]
 
 
 def sources(design_files):
-    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
-    models = [os.path.join(kit, path) for path in KIT_MODELS]
-    models += [os.path.join(kit, "sg13g2_sram", "verilog", macro + ".v") for macro in MACROS]
-    return models + [os.path.abspath(path) for path in design_files] + [os.path.abspath(HARNESS)]
+    return kit_models.files() + [os.path.abspath(path) for path in design_files] + [os.path.abspath(HARNESS)]
 
 
 def check(name, files, simulator, work, seed):
