@@ -114,4 +114,7 @@ run    date        commit   stage         WNS ns   TNS ns  hold    overflow  DRC
 039    2026-12-23  d1d1943  sign-off      +1.516   0.000   +0.051  0         0      604,850     STOP/START race mended, bench in twelve
                                                                                                 runs: open on mutants alone (24 of 30);
                                                                                                 SRAM schedule and 1.4's power met again
+040    2026-12-23  9e01c00  sign-off      +1.516   0.000   +0.051  0         0      604,850     stop_start held to interface 4.2, BIST
+                                                                                                fault run as an own check (sign-off's
+                                                                                                bench rejects it): same DEF as 039
 =====  ==========  =======  ============  =======  ======  ======  ========  =====  ==========  ==========================================
