@@ -105,6 +105,10 @@ net had to be on schedule in the tree layout, and since the SRAM aim stage
 of run 039 placement estimates put 21 of the 22 pins off it there. The case
 now moves a pin that is on schedule as built (commit d63b958), and all 45
 cases are rejected, the two new ones of the BIST fault run among them.
+After commit 787a6d6 put the kit's simulation models in one list, the five
+checks that read it (BIST detail, BIST faults, gate assertions, four-state
+outputs and the power report) gave the same results on this build, the
+power report to the digit.
 
 With the unchanged runs/signoff.csv, sign-off was run again on the same
 build with `--only design,size,bench,placement,routing,slack,power,
