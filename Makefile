@@ -354,7 +354,7 @@ CHECK_DIR     := $(BUILD)/checks
 # Every check runs, and the target fails if any of them failed
 own-checks:
 	@status=0; for check in gated-share clock-mux-check xprop-check port-skew power-report clock-tree clock-tree-shift power-kinds ir-map \
-	  decap-cap; do \
+	  decap-cap reset-window; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 gated-share: $(CHECK_NETLIST)
@@ -432,6 +432,24 @@ ir-map:
 	IR_DEF=$(CHECK_DEF) IR_SPEF="$(CHECK_SPEF)" IR_SAIF=$(CHECK_DIR)/power/full.pin.saif IR_OUT=$(REPORT_DIR) \
 	  IR_LIMITS=signoff/gusty_tof.limits.toml QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/ir_map.tcl
+
+# The window before a clock edge in which a reset pin's fall may be counted
+# from the next edge, at both corners on sign-off's parasitics, against the
+# limits of interface sections 4.2 and 5
+WINDOW_SPEF_SLOW ?= $(BUILD)/signoff/gusty_tof/parasitics/slow_1p08V_125C.spef
+WINDOW_SPEF_FAST ?= $(BUILD)/signoff/gusty_tof/parasitics/fast_1p32V_m40C.spef
+
+.PHONY: reset-window
+reset-window:
+	@mkdir -p $(REPORT_DIR)
+	@rm -f $(REPORT_DIR)/reset_window.txt
+	@status=0; for corner in slow fast; do \
+	  spef=$(WINDOW_SPEF_SLOW); [ $$corner = fast ] && spef=$(WINDOW_SPEF_FAST); \
+	  log=$(CHECK_DIR)/reset_window_$$corner.log; mkdir -p $(CHECK_DIR); \
+	  WINDOW_DEF=$(CHECK_DEF) WINDOW_SPEF=$$spef WINDOW_CORNER=$$corner WINDOW_REPORT=$(REPORT_DIR)/reset_window.txt \
+	    $(OPENROAD) -no_init -exit scripts/reset_window.tcl > $$log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL)" $$log || { echo "FAIL  reset_window  no verdict in $$log"; status=1; }; \
+	done; exit $$status
 
 # Supply capacitance and leakage of the kit's decap cells from the device
 # models, and their total on the die

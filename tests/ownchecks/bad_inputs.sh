@@ -372,6 +372,26 @@ else
   failures=$((failures + 1))
 fi
 
+# ---- Reset windows ---------------------------------------------------------
+
+# Limits below the measured windows, a missing SPEF, and a pin with no known
+# first synchronizer flop
+window_spef=${WINDOW_SPEF:-build/signoff/gusty_tof/parasitics/slow_1p08V_125C.spef}
+expect_fail "reset window, missing parasitics" \
+  env WINDOW_DEF="$final_def" WINDOW_SPEF="$work/missing.spef" WINDOW_CORNER=slow \
+  WINDOW_REPORT="$work/reset_window.txt" $OPENROAD -no_init -exit scripts/reset_window.tcl
+if [ -r "$final_def" ] && [ -r "$window_spef" ]; then
+  expect_fail "reset window, limits below the windows" \
+    env WINDOW_DEF="$final_def" WINDOW_SPEF="$window_spef" WINDOW_CORNER=slow WINDOW_LIMITS="rst_n 3.0 smp_rst_n 2.0" \
+    WINDOW_REPORT="$work/reset_window.txt" $OPENROAD -no_init -exit scripts/reset_window.tcl
+  expect_fail "reset window, a pin with no synchronizer named" \
+    env WINDOW_DEF="$final_def" WINDOW_SPEF="$window_spef" WINDOW_CORNER=slow WINDOW_LIMITS="hrst_n 4.0" \
+    WINDOW_REPORT="$work/reset_window.txt" $OPENROAD -no_init -exit scripts/reset_window.tcl
+else
+  echo "no input      reset window: no $final_def or $window_spef"
+  failures=$((failures + 1))
+fi
+
 if [ "$failures" -ne 0 ]; then
   echo "FAIL  bad_inputs  $failures cases were not rejected"
   exit 1
