@@ -262,8 +262,8 @@ The peak unit runs after every pair, and its estimates rotate the symbols that
 follow (spec sections 1.6 and 1.9). An exchange that has ended with OVERRUN or
 ABORTED starts no peak run, so a pair whose last accumulator write comes after
 its end loads no estimates. It ends when the capture that overran ends, or at
-the third rising `clk` edge after `smp_rst_n` falls (the fourth when it falls
-just before an edge). A peak run loads the estimates 532 `clk` cycles after
+the third rising `clk` edge after `smp_rst_n` falls (possibly the fourth when
+it falls less than 2.5 ns before an edge, spec section 8.4). A peak run loads the estimates 532 `clk` cycles after
 the last accumulator write of its pair, and after the last pair of an exchange
 the RESULT is queued 2 cycles later. An exchange counts as running from the
 ACK of START until its RESULT, OVERRUN or ABORTED packet is queued, and in
@@ -343,13 +343,13 @@ core reset ends, and then a STATUS RESET packet is sent. An input packet that
 the core reset cut is discarded to its end. A command whose type byte moves
 after `rst_n` falls, while `hin_ready` is still high, is carried out after the
 reset and answered after STATUS RESET. One whose type byte moves at the first
-`hclk` edge after `rst_n` falls just before that edge may instead be lost.
-After the reset the host resends any command sent before `rst_n` fell that had
-no answer. The host link sees a core reset of any width
-at its own `hclk` edges, so a byte moves for the chip exactly when it moves
-for the host. `hin_ready` and `hout_valid` fall at the third rising edge of
-`hclk` after `rst_n` falls, or at the fourth when `rst_n` falls just before an
-edge.
+`hclk` edge after `rst_n` falls less than 4 ns before that edge may instead be
+lost. After the reset the host resends any command sent before `rst_n` fell
+that had no answer. The host link sees a core reset of any width at its own
+`hclk` edges, so a byte moves for the chip exactly when it moves for the host.
+`hin_ready` and `hout_valid` fall at the third rising edge of `hclk` after
+`rst_n` falls, and may fall at the fourth when `rst_n` falls less than 4 ns
+before an edge (spec section 8.4).
 
 A host link reset (`hrst_n`) aborts the packet in progress in both directions
 and discards every packet queued for output, RESULT packets included. The host

@@ -1270,6 +1270,34 @@ delay to reach their capture flops. Crossings between the three functional
 clocks are bounded to 8.0 ns without clock latency, and the resets to 8.0 ns
 in `func`.
 
+8.4 Reset assertion against clock edges
+-------------------------------------------------------------------------------
+
+A reset pin's fall reaches the clock domain whose edges the interface counts
+through the pad, the asynchronous clear of a reset_sync and its bypass mux,
+and is first sampled by a sync_2ff: u_sync_core_up_hclk for `rst_n` and the
+host link pins, u_sync_sample_up_clk for `smp_rst_n` and the sequencer. An
+edge counts the fall only if the fall reaches that flop's D input a setup
+time before the edge reaches its clock pin. The window before an edge at
+the pins in which a fall may be counted from the next edge is therefore the
+late data arrival plus setup less the early clock arrival. The next table
+gives it in ns for the layout of run 040, on sign-off's parasitics
+(scripts/reset_window.tcl, in make own-checks).
+
+=========  ======  ============  =====  ========  ======  =====
+pin        corner  data arrival  setup  clock     window  limit
+                                        arrival
+=========  ======  ============  =====  ========  ======  =====
+rst_n      slow    4.981         0.327  1.791     3.518   4.0
+rst_n      fast    2.055         0.129  0.705     1.479   4.0
+smp_rst_n  slow    3.807         0.379  1.942     2.244   2.5
+smp_rst_n  fast    1.538         0.138  0.803     0.873   2.5
+=========  ======  ============  =====  ========  ======  =====
+
+Interface sections 4.2 and 5 give the limits, which leave 0.48 ns and 0.26
+ns at the slow corner for another layout. The reset bound of 8.0 ns keeps every window below 8.0 ns
+less the clock arrival.
+
 9 Verification
 ===============================================================================
 

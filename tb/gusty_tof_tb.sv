@@ -671,7 +671,7 @@ module gusty_tof_tb;
   // The link outputs fall at the third rising hclk edge after rst_n falls,
   // or at the fourth when rst_n falls less than RESET_NEAR_EDGE before an
   // edge of a running hclk.
-  localparam real RESET_NEAR_EDGE = 2.0;
+  localparam real RESET_NEAR_EDGE = 4.0;
 
   always @(negedge rst_n) begin
     core_reset_edges = 0;
@@ -2033,8 +2033,9 @@ module gusty_tof_tb;
   endtask
 
   // Core resets just ahead of a byte's edge, taken through the pad delay.
-  // The link outputs fall at the third rising hclk edge after rst_n, or the
-  // fourth when rst_n falls just before an edge, as it always does here.
+  // The link outputs fall at the third rising hclk edge after rst_n, or may
+  // fall at the fourth when rst_n falls less than 4 ns before an edge, as it
+  // always does here.
   task automatic test_reset_edge();
     tx_gap_max       = 0;
     rx_ready_percent = 100;
