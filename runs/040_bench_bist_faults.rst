@@ -119,7 +119,36 @@ passed (6 passed, 382 s), with `make bist-fault` in its bench step
 (``PASS  bist_fault  4 BISTs, details 04 08 0b 00``) and mutants open on the
 same row.
 
-4 What was not checked
+4 Reset windows
+===============================================================================
+
+Interface section 5 let the host link pins fall at the fourth `hclk` edge
+when `rst_n` fell just before an edge, and the testbench read that as less
+than 2 ns. On this run's layout, scripts/reset_window.tcl timed the fall of
+each reset pin to the first synchronizer flop of the domain whose edges the
+interface counts, through the clear arcs of the reset_sync, on sign-off's
+parasitics. A fall up to the window before an edge at the pins can miss
+that edge.
+
+=========  =======================  ==================  ==================
+pin        first flop               window, slow/fast   interface limit
+=========  =======================  ==================  ==================
+rst_n      u_sync_core_up_hclk      3.518/1.479 ns      4.0 ns
+smp_rst_n  u_sync_sample_up_clk     2.244/0.873 ns      2.5 ns
+=========  =======================  ==================  ==================
+
+The 2 ns that the testbench took was inside the window, so on silicon a
+fall 2 to 3.5 ns before an edge could have lowered the pins at an edge the
+bench forbade. Interface sections 4.2 and 5 now give 4 ns and 2.5 ns, spec
+section 8.4 derives them, and the testbench takes 4 ns (commits ffa4934 and
+3570fd7). The check runs in `make own-checks` and rejected its three bad
+inputs (limits below the windows, a missing SPEF, a pin with no known
+synchronizer). Sign-off's bench, coverage, gatesim and mutants checks were
+run again with the new window on this run's netlists (commit 3570fd7, in a
+folder of their own): bench 18 of 18, coverage 3 of 3 and gatesim 24 of 24
+passed, and mutants left the same ten survivors (24 of 30 and 16 of 20).
+
+5 What was not checked
 ===============================================================================
 
 The release bars were not run again, since the layout and every figure
@@ -131,4 +160,7 @@ and it ran on the gate netlists only in a trial before it left design.json.
 Interface section 4.3 now says which memory a failing BIST names when
 several fail and that the twiddles-valid bit and the load pointer are
 cleared either way, as the run checks. The weaknesses of run 039 section 6
-stand, apart from the two of the stop_start case that section 1 removes.
+stand, apart from the two of the stop_start case that section 1 removes and
+the 2 ns that section 4 replaces. The reset windows lie 0.48 and 0.26 ns
+inside their limits at the slow corner, and the testbench, which has no
+delays, cannot show either window.
