@@ -263,11 +263,12 @@ follow (spec sections 1.6 and 1.9). An exchange that has ended with OVERRUN or
 ABORTED starts no peak run, so a pair whose last accumulator write comes after
 its end loads no estimates. It ends when the capture that overran ends, or at
 the third rising `clk` edge after `smp_rst_n` falls (possibly the fourth when
-it falls less than 2.5 ns before an edge, spec section 8.4). A peak run loads the estimates 532 `clk` cycles after
-the last accumulator write of its pair, and after the last pair of an exchange
-the RESULT is queued 2 cycles later. An exchange counts as running from the
-ACK of START until its RESULT, OVERRUN or ABORTED packet is queued, and in
-continuous mode until the last exchange after STOP has ended.
+it falls less than 2.5 ns before an edge, spec section 8.4). A peak run loads
+the estimates 532 `clk` cycles after the last accumulator write of its pair,
+and after the last pair of an exchange the RESULT is queued 2 cycles later.
+An exchange counts as running from the ACK of START until its RESULT,
+OVERRUN or ABORTED packet is queued, and in continuous mode until the last
+exchange after STOP has ended.
 
 A symbol that is complete while the FFT still works on the one before it
 cannot be given a buffer. The exchange then ends with STATUS OVERRUN and no

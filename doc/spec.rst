@@ -1295,8 +1295,8 @@ smp_rst_n  fast    1.538         0.138  0.803     0.873   2.5
 =========  ======  ============  =====  ========  ======  =====
 
 Interface sections 4.2 and 5 give the limits, which leave 0.48 ns and 0.26
-ns at the slow corner for another layout. The reset bound of 8.0 ns keeps every window below 8.0 ns
-less the clock arrival.
+ns at the slow corner for another layout. The reset bound of 8.0 ns keeps
+every window below 8.0 ns less the clock arrival.
 
 9 Verification
 ===============================================================================
