@@ -255,7 +255,7 @@ HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES   := func shift
 HANDOFF_REPORTS := power.txt power_kinds.txt decap_cap.txt gated_share.txt ir.txt ir_VDD.png ir_VSS.png \
-                   port_skew.txt scan_chains.txt
+                   port_skew.txt scan_chains.txt wide_space.txt
 
 .PHONY: handoff
 
@@ -354,7 +354,7 @@ CHECK_DIR     := $(BUILD)/checks
 # Every check runs, and the target fails if any of them failed
 own-checks:
 	@status=0; for check in gated-share clock-mux-check xprop-check port-skew power-report clock-tree clock-tree-shift power-kinds ir-map \
-	  decap-cap reset-window; do \
+	  decap-cap reset-window wide-space; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 gated-share: $(CHECK_NETLIST)
@@ -451,6 +451,13 @@ reset-window:
 	  grep -E "^(PASS|FAIL)" $$log || { echo "FAIL  reset_window  no verdict in $$log"; status=1; }; \
 	done; exit $$status
 
+# TopMetal2 space beside wide lines in the chip's GDS, which sign-off's DRC
+# does not mark (the kit's recommended rule TM2.bR)
+.PHONY: wide-space
+wide-space:
+	$(KLAYOUT_PYTHON) scripts/wide_space.py --gds $(FINAL_DIR)/gusty_tof.gds --topcell gusty_tof \
+	  --report $(REPORT_DIR)/wide_space.txt
+
 # Supply capacitance and leakage of the kit's decap cells from the device
 # models, and their total on the die
 .PHONY: decap-cap
@@ -465,7 +472,7 @@ mutant-proofs:
 
 # Each check must reject a missing or bad input
 own-checks-inputs:
-	WORK=$(CHECK_DIR)/bad_inputs SIMULATOR="$(GATE_SIM)" BENCH_SIMULATOR="$(BENCH_SIM)" OPENROAD="$(OPENROAD)" \
+	WORK=$(CHECK_DIR)/bad_inputs KLAYOUT_PYTHON="$(KLAYOUT_PYTHON)" SIMULATOR="$(GATE_SIM)" BENCH_SIMULATOR="$(BENCH_SIM)" OPENROAD="$(OPENROAD)" \
 	  CTS_DEF=$(LAYOUT_DIR)/3_cts.def FINAL_DEF=$(FINAL_DIR)/gusty_tof.def bash tests/ownchecks/bad_inputs.sh
 
 # ----------------------------------------------------------------------------

@@ -392,6 +392,23 @@ else
   failures=$((failures + 1))
 fi
 
+# ---- TopMetal2 space beside wide lines -------------------------------------
+
+# Two 10 um rails 3 um apart along 200 um, as the supply ring of commit
+# bcafdd2 drew them, and a GDS whose top cell has another name
+klayout_python=${KLAYOUT_PYTHON:-${PYTHON_EXE:-python3}}
+expect_fail "wide space, missing GDS" \
+  $klayout_python scripts/wide_space.py --gds "$work/missing.gds" --topcell gusty_tof --report "$work/wide_space.txt"
+if $klayout_python tests/ownchecks/wide_rails.py --space 3.0 --out "$work/wide_rails.gds"; then
+  expect_fail "wide space, 10 um rails 3 um apart" \
+    $klayout_python scripts/wide_space.py --gds "$work/wide_rails.gds" --topcell gusty_tof --report "$work/wide_space.txt"
+  expect_fail "wide space, no cell of the chip's name" \
+    $klayout_python scripts/wide_space.py --gds "$work/wide_rails.gds" --topcell chip --report "$work/wide_space.txt"
+else
+  echo "no input      wide space: tests/ownchecks/wide_rails.py failed"
+  failures=$((failures + 1))
+fi
+
 if [ "$failures" -ne 0 ]; then
   echo "FAIL  bad_inputs  $failures cases were not rejected"
   exit 1
