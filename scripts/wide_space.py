@@ -4,12 +4,11 @@
 # ----------------------------------------------------------------------------
 
 # The kit recommends at least 5.0 um of space beside a TopMetal2 line wider
-# than 5.0 um where the two run side by side for more than 50 um. Sign-off's
-# DRC gives no marker of it on this chip. Nor does the kit's TopMetal2 table
-# run alone with its recommended rules on, on the GDS of commit bcafdd2,
-# whose supply rails lay 3 um apart: its separation check is shielded, and
-# the same check run unshielded marks both gaps. This check measures every
-# pair of facing edges, unshielded.
+# than 5.0 um where the two run side by side for more than 50 um (TM2.bR).
+# Sign-off's DRC gives no marker of it. Nor does the kit's TopMetal2 table,
+# run alone with its recommended rules on, for two wide lines 3 um apart
+# (tests/ownchecks/wide_rails.py): its separation check is shielded. This
+# check measures every pair of facing edges, unshielded.
 
 import argparse
 import os

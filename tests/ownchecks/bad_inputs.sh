@@ -394,8 +394,8 @@ fi
 
 # ---- TopMetal2 space beside wide lines -------------------------------------
 
-# Two 10 um rails 3 um apart along 200 um, as the supply ring of commit
-# bcafdd2 drew them, and a GDS whose top cell has another name
+# Two 10 um rails 3 um apart along 200 um, and a GDS whose top cell has
+# another name
 klayout_python=${KLAYOUT_PYTHON:-${PYTHON_EXE:-python3}}
 expect_fail "wide space, missing GDS" \
   $klayout_python scripts/wide_space.py --gds "$work/missing.gds" --topcell gusty_tof --report "$work/wide_space.txt"

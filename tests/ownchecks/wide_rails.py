@@ -4,8 +4,8 @@
 # ----------------------------------------------------------------------------
 
 # Two 10 um rails along 200 um, --space apart, in a top cell of the chip's
-# name. At 3 um they break the kit's recommended rule TM2.bR, as the supply
-# ring of commit bcafdd2 did; at 5 um they keep it.
+# name. At 3 um they break the kit's recommended rule TM2.bR; at 5 um they
+# keep it.
 
 import argparse
 
