@@ -47,6 +47,9 @@ gated_share.txt                        flops behind unit-level clock gates
 ir.txt, ir_VDD.png, ir_VSS.png         static IR drop and its maps
 port_skew.txt                          clock arrival at the port registers
 scan_chains.txt                        order of the flops in each scan chain
+wide_space.txt                         TopMetal2 space beside wide lines
+                                       (the kit's recommended rule TM2.bR,
+                                       which sign-off's DRC does not mark)
 =====================================  ==========================================
 
 In the abstract each signal pin is the Metal5 shape of its bond pad, since
