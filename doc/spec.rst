@@ -1108,13 +1108,14 @@ from the 12 core supply pads, and Metal5 straps over the SRAMs join their
 VDD!, VDDARRAY! and VSS! pins on Metal4. The static drop must stay within 2%
 per rail at 1.25 times full-load power, which is 1.6% at full-load power.
 
-The straps end on a core supply ring 5 um outside the core: two 10 um
-rails 5 um apart, on TopMetal1 along the east and west sides and on
-TopMetal2 along the north and south sides, joined to the core supply pads.
-Its rails run side by side along each whole side, and the 5 um between them
-is the kit's recommended least space beside a TopMetal2 line over 5 um wide
-along a run of more than 50 um (TM2.bR). Sign-off's DRC does not mark that
-rule, so `make wide-space` measures it on the GDS, in make own-checks.
+The straps end on a core supply ring 5 um outside the core, joined to the
+core supply pads: two 10 um rails on each side, 3 um apart on TopMetal1
+along the east and west sides and 5 um apart on TopMetal2 along the north
+and south sides. The rails run side by side along each whole side, and
+5 um is the kit's recommended least space beside a TopMetal2 line over
+5 um wide along a run of more than 50 um (TM2.bR); TopMetal1 has no such
+rule. Sign-off's DRC does not mark TM2.bR, so `make wide-space` measures it
+on the GDS, in make own-checks.
 
 7.5 Output pads at the board load
 -------------------------------------------------------------------------------
