@@ -117,4 +117,8 @@ run    date        commit   stage         WNS ns   TNS ns  hold    overflow  DRC
 040    2026-12-23  9e01c00  sign-off      +1.516   0.000   +0.051  0         0      604,850     stop_start held to interface 4.2, BIST
                                                                                                 fault run as an own check (sign-off's
                                                                                                 bench rejects it): same DEF as 039
+041    2026-12-24  5235f35  sign-off      +1.516   0.000   +0.051  0         0      604,850     ring's TopMetal2 rails 5 um apart (TM2.bR,
+                                                                                                make wide-space): placement and nets of
+                                                                                                040; trial A on 449137d moved both ring
+                                                                                                layers and missed three own targets
 =====  ==========  =======  ============  =======  ======  ======  ========  =====  ==========  ==========================================
