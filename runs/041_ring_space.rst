@@ -115,7 +115,8 @@ the three of the wide-space check among them, and sign-off was run again
 with `--only design,size,bench,placement,routing,slack,power,constrained,
 exceptions,record` in a folder of its own: ``PASS  record  19 of 19 items
 passed``. `make handoff` wrote the hand-off views from this run's
-database, wide_space.txt among the reports.
+database, wide_space.txt among the reports. CI ran through .ci/run with
+an empty HOME in a fresh clone of c2376da and passed (6 passed, 333 s).
 
 4 Not run
 ===============================================================================
