@@ -29,7 +29,7 @@ run 040 (SHA-256 cbdfa9fd38df8a8b...). On its GDS:
   gap.
 - The new own check `make wide-space` (scripts/wide_space.py) measures
   every pair of facing TopMetal2 edges unshielded against the wide lines.
-  It gave exactly the two markers of the finding::
+  It gave exactly the two markers above::
 
       TM2.bR  space 3.00 um at (1320.24, 414.42), run 1898.00 um
       TM2.bR  space 3.00 um at (1320.24, 2224.02), run 1898.00 um
